@@ -1,0 +1,47 @@
+# Line-buffer banks and queue macro
+
+# Find the macros by master
+set banks {}
+set queues {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeregfile_128x64 { lappend banks [$inst getName] }
+        fakeregfile_64x64 { lappend queues [$inst getName] }
+    }
+}
+set banks [lsort -dictionary $banks]
+if {[llength $banks] != 8 || [llength $queues] != 1} {
+    error "macros: found [llength $banks] banks and [llength $queues] queue macros, expected 8 and 1"
+}
+
+# Stand the banks upright along the south edge in mirrored pairs
+# The pins are on the left edge, so the first bank of a pair is mirrored (MY)
+# and both pin edges face the channel between them. Pairs meet back to back,
+# so no short row is left between them.
+set bank_width 8.36
+set bank_height 33.6
+set channel_centers {}
+set cursor 0.0
+for {set pair 0} {$pair < 4} {incr pair} {
+    set left [expr {$site_width * ceil($cursor / $site_width)}]
+    set right [expr {$site_width * ceil(($left + $bank_width + $channel) / $site_width)}]
+    place_macro -macro_name [lindex $banks [expr {2 * $pair}]] -location [list $left 0] -orientation MY -exact
+    place_macro -macro_name [lindex $banks [expr {2 * $pair + 1}]] -location [list $right 0] -orientation R0 -exact
+    lappend channel_centers [expr {($left + $bank_width + $right) / 2.0}]
+    set cursor [expr {$right + $bank_width}]
+    puts [format "macros: pair %d at x %.3f and %.3f um" $pair $left $right]
+}
+set bank_row_end $cursor
+
+# Put the queue macro above the eastern banks, flush with the east edge
+# Its row lies on both the placement rows (0.27 um) and the M4 pin tracks (0.048 um).
+set queue [lindex $queues 0]
+set queue_x [expr {$site_width * floor(($box - $bank_width) / $site_width)}]
+set queue_y [expr {2.16 * ceil(($bank_height + 4 * $macro_halo) / 2.16)}]
+place_macro -macro_name $queue -location [list $queue_x $queue_y] -orientation R0 -exact
+puts [format "macros: queue at x %.3f y %.3f um" $queue_x $queue_y]
+
+# Fix the macros
+foreach name [concat $banks $queues] {
+    [$block findInst $name] setPlacementStatus FIRM
+}

@@ -1,0 +1,31 @@
+# Flow settings by stage
+
+# Floorplan
+set utilization 0.52
+set notch_share [expr {1.0 / 3.0}]
+set row_height 0.27
+set site_width 0.054
+set channel 18.36
+set macro_halo 1.08
+set request_strip 20.0
+set tap_distance 25
+
+# Power grid
+set bump_pitch 50.0
+set pad 20.0
+set supply_volts 0.7
+set m5_pitch 1.8
+set m6_pitch 2.7
+set m7_pitch 5.4
+set m8_width 1.8
+set m8_spacing 1.0
+set m8_pitch 6.0
+set m9_width 1.8
+set m9_spacing 1.0
+set m9_pitch [expr {$bump_pitch / 8}]
+
+# Placement
+set placement_density 0.55
+
+# Scan
+set chain_count 16
