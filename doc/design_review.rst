@@ -22,26 +22,30 @@ flow run that must show the fix. Their results are recorded with the runs.
        seen one cycle earlier, gave one line two slots and two positions. A hit
        on the oldest line while the entry ahead replaced it read the wrong slot.
      - serious
-     - Lines of one entry are merged. The allocate stage forwards the new slot
-       of the entry ahead and turns a hit on a replaced position into a miss.
-       Counts rise at the allocate edge, before a replaced slot can be freed.
+     - Lines of one entry are merged. The allocate stage forwards the lines
+       that the entry ahead inserted and turns a hit on a position that it wrote
+       into a miss. A replaced slot stays recent until the counts raised with
+       the replacement have landed.
      - ``make model`` (pipeline model, and a variant without forwarding that
        must fail), ``test=coalesce``
    * - R2
      - With ``shd_ready`` low, a released head waited with its count already 0,
        and its slot was reused before the bank read.
      - serious
-     - A head is released only with an output credit, and counts fall at the
-       edge at which the banks capture the read.
-     - ``test=backpressure``
+     - A head is released only with an output credit and reads the banks at the
+       next edge. Its counts fall only after the banks have captured its last
+       read.
+     - ``make model`` (a variant that releases without a credit must fail),
+       ``test=backpressure``
    * - R3
      - The eighth attribute of an 8-attribute vertex arrived at edge 15, and at
        edge 19 with ``LANES`` = 1.
      - serious
-     - Ten-edge pipeline with two generate stages and the rotation after the
-       bank read. The eighth attribute transfers at edge 13, and ``LANES`` = 1
+     - Pipeline with two generate stages and the rotation after the bank read.
+       A head-load stage lets the release plan the next head's bank reads from
+       flip-flops. The eighth attribute transfers at edge 14, and ``LANES`` = 1
        is not chosen.
-     - ``test=latency``
+     - ``test=latency`` (measured 14)
    * - R4
      - A base written word by word, or enable bits cleared in mid-vertex, gave
        vertices addresses in neither buffer or no ``shd_last``, and every later
@@ -124,18 +128,20 @@ flow run that must show the fix. Their results are recorded with the runs.
      - Bank = (word + slot) mod 8. Because lines missed together on adjacent
        slots would still collide, consecutive misses are placed 3 slots apart
        modulo 8.
-     - ``test=coalesce``
+     - ``test=coalesce`` (1.993 attributes per cycle for two aligned float3
+       streams)
    * - M3
      - An outline of 161 and 93 um lies off the 0.27 um row grid.
      - minor
-     - Every edge lies on the row and site grid (166.59 and 96.12 um).
+     - Every edge lies on the row and site grid (174.15 and 100.44 um in the
+       first placement run).
      - CI floorplan check
    * - M4
      - Hold buffers and the clock tree add 1,300 to 2,000 cells to the
        synthesized count.
      - minor
      - They are in the size table, and ``LANES`` is set from the placed count.
-     - placed cells of the trial placement in the run table
+     - placed cells of the first placement run (51,668)
    * - M5
      - An index with no enabled descriptor, in the first cycle after a core
        reset, gave no shader transfer, so the tags fell out of step.

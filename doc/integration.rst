@@ -3,10 +3,12 @@ Poyang-VAF integration notes
 =============================
 
 ``vaf`` is delivered as one hard block for each of the eight geometry front
-ends. Its outline is an L whose northeast notch holds the index-fetch block. The
-line request and fill ports face the L2 crossbar on the south edge, the shader
-input port is on the west edge, and the index and AHB ports are on the notch's
-inner edges. Port budgets count from the mean clock arrival at the port
+ends. Its outline is an L whose northeast notch holds the index-fetch block. In
+the first placement run the bounding box is 174.15 um square and the notch
+100.44 um, which leaves arms 73.71 um wide. The outline is fixed at RTL freeze.
+The line request and fill ports face the L2 crossbar on the south edge, the
+shader input port is on the west edge, and the index and AHB ports are on the
+notch's inner edges. Port budgets count from the mean clock arrival at the port
 registers and assume a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. They are
 listed in *Poyang-VAF specification*, section Timing budget, and the ports and
 registers in *Poyang-VAF interface*.
@@ -21,7 +23,7 @@ lines can interleave in any order, and the unit takes one beat a cycle. Beyond
 that, three rules keep the unit's slots correct:
 
 - The crossbar's request and return queues for this unit are reset with
-  ``rst_n``.
+  ``rst_n``, and beats that return while ``rst_n`` is low are dropped there.
 - Every read accepted from this unit must be drained or cancelled before
   ``rst_n`` is released. This also holds for reads that have left those queues
   and wait in the L2 or in memory. After a core reset the unit numbers its slots
@@ -70,8 +72,10 @@ After a reset
 -------------
 
 A core reset clears the descriptor table, so every descriptor must be written
-again. Until the core is out of reset every access gets ERROR, and you can poll
-``ID`` until it reads with OKAY. A fabric reset keeps every register.
+again. Until the core is out of reset every access gets ERROR and has no effect,
+also in the first ``hclk`` cycle after ``rst_n`` rises. Poll ``ID`` until it
+reads with OKAY before you write the descriptors. A fabric reset keeps every
+register.
 
 
 Clocks and resets
@@ -113,19 +117,23 @@ bounding box, with the rail given for the bump nearest that corner.
    * - Pad
      - 20 um
    * - Array offset (x, y) and rail of the first bump
-     - from the power-grid run
+     - (10, 10) um and VDD in the first placement run, final at RTL freeze
    * - Bumps over the L, per rail
-     - from the power-grid run
+     - 6 VDD and 6 VSS in the first placement run, final at RTL freeze
 
 The flow's power-grid stage chooses the offset by the rule of
 *Poyang-VAF specification*, section Power grid and bumps, and writes it with the
-list of bumps per rail into the record of that run in ``runs/``. The two rows
-above are filled from that record at RTL freeze.
+list of bumps per rail into the record of its run in ``runs/``. The two rows
+above are taken again from that record once the outline is fixed at RTL freeze.
 
-The block meets 3% static drop per rail at 1.25 times its peak-workload power,
-measured from its bumps. The drop in the package and in the chip's own grid
-adds to it and is not part of this figure. The block uses M8 and M9 for its
-straps and every layer below for signals, so no chip wiring may pass over it.
+The block must meet 3% static drop per rail at 1.25 times its peak-workload
+power, measured from its bumps. The early estimate of the first placement run
+gave 2.08% on VDD and 1.99% on VSS against the 2.4% that sign-off allows at the
+peak-workload power. The sign-off figure goes into *Poyang-VAF specification*,
+section Figures from runs, from the record of the sign-off run. The drop in the
+package and in the chip's own grid adds to it and is not part of this figure.
+The block uses M8 and M9 for its straps and every layer below for signals, so no
+chip wiring may pass over it.
 
 
 Hand-off views

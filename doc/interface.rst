@@ -527,8 +527,7 @@ and clears the pending bits. Reads of descriptor words return the committed
 table, so a written value reads back only after its commit.
 
 An invalidation makes all recent lines invalid at one edge, and its timing is
-given under Collisions. An MBIST run starts
-only when ``IDLE`` is set. It frees every slot and invalidates the recent lines
+given under Collisions. An MBIST run starts only when ``IDLE`` is set. It frees every slot and invalidates the recent lines
 at its end, then sets ``MBIST_DONE``, and ``MBIST_FAIL`` and ``MBIST_PASS`` hold
 its result.
 
@@ -558,8 +557,10 @@ and a testbench must not depend on it. An ERROR is the usual two-cycle response.
      - OKAY, the write is ignored
 
 ``ahb_haddr[1:0]`` is ignored. A write during a pending commit and any access
-during a core reset get ERROR, as given under Collisions. A sticky bit that is cleared and set again at one
-edge stays set.
+during a core reset get ERROR, as given under Collisions. An access that gets
+ERROR has no effect, whatever its cause. It changes no register and requests no
+commit or command. A sticky bit that is cleared and set again at one edge stays
+set.
 
 
 Resets at the ports
@@ -648,11 +649,12 @@ outcome named.
      - Both are requested, and the start is judged on ``IDLE`` as usual. The
        order is free.
    * - An AHB access during a core reset
-     - ERROR. The AHB side sees the core in reset from at most four ``hclk``
-       periods after the core logic enters reset until at most four ``hclk``
-       periods after it leaves.
+     - ERROR, and the access has no effect. The AHB side sees the core in reset
+       from at most four ``hclk`` periods after the core logic enters reset
+       until at most four ``hclk`` periods after it leaves.
    * - An AHB access in the first ``hclk`` cycle after ``rst_n`` rises
-     - ERROR, because the core logic is still in reset.
+     - ERROR, because the core logic is still in reset, and the access has no
+       effect. A write there never reaches the descriptor table.
    * - An access cut off by a core reset
      - OKAY, with the data read before the reset, if the AHB side sees the
        acknowledge first, and ERROR otherwise. The order is free. The access is

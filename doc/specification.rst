@@ -12,14 +12,14 @@ attributes leave in index order.
 
 The unit is one flat level in ASAP7 with top module ``vaf``. The core clock
 ``clk`` runs at 943 ps (1.06 GHz) and the AHB fabric clock ``hclk`` at 2.5 ns.
-About 55,000 placed cells and nine SRAM macros fill an L-shaped outline. The
+About 52,000 placed cells and nine SRAM macros fill an L-shaped outline. The
 parameter ``LANES`` sets how many attributes the unit handles per cycle. It is
 2, and only the values 1 and 2 are built, because a larger value stops
 elaboration. At ``LANES`` = 2 the unit delivers two attributes per cycle on
 resident lines without bank conflicts, which is one 8-attribute vertex every
 four cycles. An attribute on a resident line reaches the shader port within 15
 cycles of its index. ``LANES`` = 1 is not chosen, because the eighth attribute
-of an 8-attribute vertex would transfer at edge 17.
+of an 8-attribute vertex would transfer at edge 18 (see Size).
 
 The ports, the registers, the conversion rules and the outcome of every
 collision that you can see at the ports are given in *Poyang-VAF interface*.
@@ -32,30 +32,51 @@ Function
 Sequencing and addresses
 ------------------------
 
-The index queue holds two indices and accepts one per cycle. An index that
-arrives at an empty unit goes straight through, so the sequencer register is
-loaded at the edge after the index transfer. The sequencer walks the enabled
-descriptors of one index in ascending order and issues up to ``LANES`` of them
-per cycle as one pipeline entry. Lane 0 takes the lowest remaining descriptor,
-and the last entry of a vertex carries a last flag. An index with no enabled
-descriptor gives one entry with no valid lane and the last flag set, so it still
-produces one shader transfer and the vertex tags stay in step.
+The index queue is a two-entry ring that accepts one index per cycle. An
+index that arrives at an empty unit goes straight through, so the sequencer
+register is loaded at the edge after the index transfer. An index stays at the
+head of the queue until the last entry of its vertex is sent. ``idx_ready`` is
+the AND of three flip-flops: the queue's ready flag, the port enable and the
+inverse of the MBIST busy flag.
 
-The vertex tag is pushed into a 64-entry tag FIFO (flip-flops, owned by the
-output stage) when the sequencer starts the vertex, and it is popped by the
-shader transfer that carries the last flag. The sequencer stalls while the tag
-FIFO is full.
+The sequencer walks the enabled descriptors of one index in ascending order and
+issues up to ``LANES`` of them per cycle as one pipeline entry. Lane 0 takes the
+lowest remaining descriptor, and the last entry of a vertex carries a last flag.
+The fields of the chosen descriptors are copied into the sequence register at
+edge 1, and no later stage reads the descriptor table. An index with no enabled
+descriptor gives one entry with no valid lane and the last flag set, so it still
+produces one shader transfer and the vertex tags stay in step. The fields of a
+lane that is not valid are undefined.
+
+The vertex tag is pushed into the tag FIFO when the sequencer starts the vertex,
+and it is popped by the shader transfer that carries the last flag. The FIFO has
+64 places, a head register and 63 rows on a gated clock, and ``shd_tag`` comes
+straight from the head register. Its full flag is a flip-flop, and the sequencer
+stalls while it is set.
 
 Descriptor writes go to a staging copy of each descriptor. The write of a
-descriptor's format word marks its commit pending. The sequencer copies every
-pending descriptor into the committed table at one edge between vertices, when
-no vertex is partly issued, so a vertex never sees half of an update. The type
-and count of each read travel with it in the pending queue, so a commit never
-changes a read that is already issued.
+descriptor's format word marks its commit pending. No vertex starts while a
+commit is pending, and the commit is taken as soon as no vertex is partly
+issued, also while the pipeline is stalled. Every pending descriptor is then
+copied into the committed table at one edge, so a vertex never sees half of an
+update, and a commit delays the next vertex by one cycle. The type and count of
+each read travel with it in the pending queue, so a commit never changes a read
+that is already issued. ``INVALIDATE`` waits for a gap between vertices in the
+same way, and it also waits until the address stages and the coalescer hold no
+entry. Commit and invalidation are one-cycle pulses, and the register file
+clears its pending flag at the edge of the pulse. The recent lines are cleared
+one edge later.
 
-Each address generator computes base + index × stride + offset modulo 2^48.
-The 32 × 16-bit product is compressed at edge 2 and the 48-bit address is
-registered at edge 3.
+Each address generator computes base + index × stride + offset modulo 2^48. It
+is a radix-4 Booth multiplier whose compression tree also takes the base and the
+offset. The 32 × 16-bit product is compressed at edge 2 and the 48-bit address
+is registered at edge 3.
+
+The allocate stage can stall (see Coalescing). A stall holds the compare
+register at once and loads only the valid flag of a one-entry skid register at
+the output of generate 2. The sequencer and the address stages hold one cycle
+later, on that flag, and the skid register keeps the entry that they move in
+between, so no throughput is lost.
 
 Coalescing
 ----------
@@ -71,36 +92,71 @@ positions or two slots.
 A hit takes the line's slot. A miss takes a free slot, is written at the oldest
 position and queues one line request. Positions are replaced oldest first by a
 4-bit pointer that advances by the number of new lines, and a hit doesn't change
-the order. A new line can replace a position that the same entry hits. This is
-safe because the entry raises that slot's count at the same edge.
+the order. The lines of one entry are resolved against the recent lines as they
+stood before the entry's own inserts, and its misses take the oldest positions
+in lookup order. A new line can therefore replace a position that the same
+entry hits. This is safe because a replaced slot stays among the recent lines
+until the entry's count raise has landed (see Slot life cycle).
 
 Tags are compared at edge 4 and slots are allocated at edge 5, so an entry is
 compared before the entry just ahead of it has written its new lines. The
-allocate stage therefore checks each line against the lines that the entry
-ahead inserted or replaced:
+allocate stage therefore keeps a record of the positions that the last
+allocation wrote and checks each line against it:
 
-- A line that the entry ahead inserted takes that entry's new slot.
-- A hit on a position that the entry ahead replaced becomes a miss, or takes the
-  new slot if the line equals the inserted one.
+- A line that the entry ahead inserted takes that entry's new slot. Only
+  inserted lines are forwarded.
+- A hit on a position that the entry ahead wrote becomes a miss.
+- Where both apply, the forward wins.
 
-With this rule the result equals a lookup of one entry after the other, which is
-how the reference model works. The request queue has 8 entries, and the allocate
-stage stalls unless the request queue has room for all misses of the entry and
-enough slots are free.
+The record is kept while the allocate stage stalls and cleared when the compare
+register is empty. With this rule the result equals a lookup of one entry after
+the other, which is how the reference model works.
+
+Each miss queues one line request, in lookup order. A new request is staged for
+one cycle and then enters the request queue, a head register with seven rows
+behind it (8 requests). ``req_valid`` is the head's valid flip-flop ANDed with
+the port enable.
+
+The allocate stage stalls, holding the compare register and the front of the
+pipeline, in three cases:
+
+- the entry has more misses than the pool of reserved slots holds (see Slot
+  allocation),
+- the entry has more misses than the request queue has room, as registered at
+  the previous edge,
+- the 64 macro rows of the pending queue are full.
+
+Each case is judged on the state before the allocate edge, so a release or a
+request transfer in the same cycle makes room only for the next cycle. The
+request queue must hold the misses of one entry (``LANES`` × 2 lines), and the
+slots must number at least the recent-line positions plus the misses of one
+entry (16 + 4 against 64). Otherwise an entry could wait forever for room.
+
+The compare takes line L + 1 of a line-crossing read without a wide adder in
+front of it. When a valid lane's line lies last in a block of 64 lines (address
+bits 12:7 all ones) and its byte offset is at least 112, the carry into address
+bits 47:13 comes from a register, and the entry is held for exactly one cycle
+before it enters the compare register.
 
 Slot allocation
 ---------------
 
 The 64 slots form eight classes by their number modulo 8, and only the class
-decides the banks of a line. A 3-bit class pointer, 0 after a core reset, names
-the class for the next miss, which takes a free slot of that class. If that
-class has no free slot, the pointer steps by 3 until it reaches a class that has
-one. After each miss the pointer is set to the class of the slot taken plus 3,
-modulo 8. The misses of one entry are served in the lookup order above. Which
-free slot of a class is taken is left to the implementation, except that from a
-core reset, while no slot has been freed, it is the lowest-numbered one. Whether
-a slot is free is judged on the state before the allocate edge, so an entry
-never reuses a slot that its own misses push out of the recent lines.
+decides the banks of a line. Slots for misses are reserved ahead of time in a
+pool of up to ``LANES`` × 2 slots. The pool is refilled by up to two slots per
+cycle while it held fewer than ``LANES`` × 2 before that edge's take. A
+candidate is a free slot (count 0, not among the recent lines, no fill awaited)
+that is neither in the pool nor being taken. Whether a slot is free is thus
+judged when it is reserved, at least one edge before the allocate edge.
+
+A 3-bit class pointer p is 0 after a core reset. The first reservation of a
+cycle takes the lowest-numbered candidate of the first class in the order p,
+p + 3, p + 6 and so on (modulo 8) that has one. The second continues the search
+from that class + 3, and it takes the second-lowest candidate of the same class
+only when no other class has one. After each reservation p is set to the class
+of the reserved slot plus 3, modulo 8. The misses of one entry take pool slots
+in the order in which they were reserved, and in lookup order: lane 0's first
+and second line, then lane 1's.
 
 Consecutive misses therefore differ by 3 modulo 8. Two lanes that read the same
 offset of two lines missed together, the usual case for separate vertex
@@ -110,7 +166,7 @@ slots, and a 12-byte read in each lane would then share a bank at different
 rows in every entry. Other layouts can still conflict, for example two 16-byte
 streams whose offsets differ by 12 bytes, and the throughput limit applies to
 layouts without conflicts. From a core reset, with no slot freed in between,
-misses take slots 0, 3, 6, 1, 4, 7, 2, 5, 8, 11 and so on.
+misses take slots 0, 3, 6, 1, 4, 7, 2, 5, 8, 11, 14, 9 and so on.
 
 Slot life cycle
 ---------------
@@ -121,66 +177,88 @@ counts once for each distinct slot it names. A slot is filled when both beat
 bits are set, and it is free when its count is 0, it is not among the recent
 lines and no fill is awaited.
 
+The allocate stage and the release hand their slot changes (take, leave, count
+raise and count fall) to the tracker, which registers them and applies them one
+edge later. This keeps both stages off the count logic. Until the raise lands, a
+taken slot stays reserved and a slot that leaves the recent lines stays recent,
+so no slot that an entry names can look free in between.
+
 .. list-table:: Slot events
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 25 45
 
    * - Event
      - Edge
      - Effect on the slot
-   * - Miss allocates the slot
-     - allocate (5)
-     - awaiting set, beat bits cleared, in-recent set, count raised
+   * - Slot reserved into the pool
+     - any edge before the allocate edge
+     - beat bits cleared
+   * - Miss takes the slot
+     - allocate + 1 (6)
+     - awaiting set, in-recent set, count raised
    * - Hit on the slot
-     - allocate (5)
+     - allocate + 1 (6)
      - count raised
    * - Accepted fill beat
      - F1
      - beat bit set, awaiting cleared with the second beat
-   * - Line replaced or invalidated
-     - allocate or invalidate
+   * - Line replaced
+     - allocate + 1 (6)
+     - in-recent cleared
+   * - ``INVALIDATE`` or end of MBIST
+     - one edge after the pulse
      - in-recent cleared
    * - Entry that names the slot completes
-     - its last bank read
+     - one edge after its last bank read
      - count lowered
 
 A slot that leaves the recent lines is freed only after every lookup that saw it
-has raised its count, because counts are raised at the allocate edge and the
-forwarding rule turns a hit on a replaced position into a miss.
+has raised its count, because the raise and the leave land at the same edge and
+the forwarding rule turns a hit on a replaced position into a miss.
 
 The fill port registers ``fill_*`` at the pins at the edge of the fill transfer
 (F0). In the next cycle the beat is checked. It is accepted only if its slot
-awaits data and that beat has not arrived. An accepted beat is written into all
-eight banks at edge F1 (F0 + 1), and its beat bit is set at the same edge. Any
-other beat writes nothing, changes no state and sets the sticky ``FILL_ERROR``
-bit.
+awaits data and that beat has not arrived. Each slot checks the beat against its
+own state, and the accept drives only the bank write enable and the error flag.
+An accepted beat is written into all eight banks at edge F1 (F0 + 1), and its
+beat bit is set at the same edge. Any other beat writes nothing, changes no
+state and sets the sticky ``FILL_ERROR`` bit.
 
 Release and bank reads
 ----------------------
 
-Each cycle's reads form one entry of the in-order pending queue. The head is
-released when every slot it names is filled and the output stage holds a
-credit. There are six credits, one taken by each entry at its final release and
-returned at its shader transfer, so a released head always reads the banks at
-the next edge.
+Each cycle's reads form one entry of the in-order pending queue. Every entry
+passes through a prefetch row on its way to the head register, and it is loaded
+into the head one edge after its allocation (edge 6 for an entry on an empty
+queue). At that edge the release also loads the entry's bank plan, which it
+worked out from the prefetch row's flip-flops, so the plan is already in
+flip-flops when the head arrives.
 
-The fill-release loop runs from the registered beat bit through the filled
-select of the head's slots and the release decision to the bank read rows and
-the queue pointer update. It takes exactly one cycle, and it must not be
-pipelined because it bounds throughput. A beat accepted at F1 can release the
-head in the next cycle, and the banks capture the head's rows at F1 + 1. An
-entry that waits only for that beat transfers on the shader port at the earliest
-six edges after the beat's fill transfer.
+The head is released when every slot it names is filled and the output stage
+holds a credit. There are six credits. A released head always reads the banks at
+the next edge, never later. The fill-release loop runs from the registered beat
+bit through the filled select of the head's slots and the release decision to
+the bank read enables and the queue pointer update. It takes exactly one cycle,
+and it must not be pipelined because it bounds throughput. A beat accepted at F1
+can release the head in the next cycle, and the banks capture the head's rows at
+F1 + 1. An entry that waits only for that beat transfers on the shader port at
+the earliest six edges after the beat's fill transfer.
 
 Each read needs up to three 8-byte words (pieces). Word w of the read's line is
 taken from the first slot for w ≤ 15 and as word w − 16 of the second slot
-beyond that. Every piece maps to one bank and row (see Line buffer). Pieces
-that need one bank at different rows are read in successive cycles, in a fixed
-priority: lane 0's words in ascending order, then lane 1's. Pieces on one bank
-and one row share the read. The rule covers the two halves of one
-line-crossing attribute as well as the two lanes. The rotator keeps words
-captured in earlier cycles, and the entry completes at the edge at which its
-last pieces are captured. The counts of its slots fall at that edge.
+beyond that. Every piece maps to one bank and row (see Line buffer). The pieces
+of an entry are ordered with lane 0's words in ascending order first, then lane
+1's. In each phase every bank reads the row of its first remaining piece, and
+every remaining piece on that bank and row is taken with it. A conflict-free
+entry reads in one phase. The rule covers the two halves of one line-crossing
+attribute as well as the two lanes, and an entry can need up to four phases.
+
+An entry that needs more than one phase stays at the head between its phases,
+and a phase may be followed by idle cycles. Every phase needs a free credit, and
+the entry takes its credit at its last phase, which returns at its shader
+transfer. The rotator keeps words captured in earlier phases, and the entry
+completes at the edge at which its last pieces are captured. The counts of its
+slots fall one edge later (see Slot life cycle).
 
 A line-crossing attribute with first slot a and second slot b conflicts with
 itself in two cases:
@@ -199,20 +277,32 @@ itself in two cases:
      - word 14 of a and word 0 of b, or word 15 of a and word 1 of b
      - 12 and 16 bytes spread over three words
 
-The queue control never reads a queue row at the edge it is written, and it
-forwards an entry that is needed at that edge. A read and a write never meet on
-one bank row, because a fill writes only a slot that awaits data and a read
-touches only filled slots.
+A read and a write never meet on one bank row, because a fill writes only a slot
+that awaits data and a read touches only filled slots.
 
 Extraction, conversion and output
 ---------------------------------
 
 Every byte rotator picks its up to three words from the eight bank outputs,
-keeping words captured in earlier cycles, shifts them by the offset's low three
-bits and registers 16 bytes at edge 7. The format converter turns them into four
-FP32 components in two stages (edges 8 and 9). The output stage is a FIFO of six
-entries with registered ``shd_*`` outputs, and each entry gives exactly one
-shader transfer.
+keeping words captured in earlier phases, shifts them by the offset's low three
+bits and registers 16 bytes at edge 8. With them it registers the type decoded
+one-hot, with types 11 to 15 folded into FLOAT32, and the mask of the components
+present. The type, count, descriptor number, byte offset, lane valid bits and
+last flag are taken from the entry's final phase.
+
+The format converter turns the 16 bytes into four FP32 components in two
+stages. The first (edge 9) extracts the elements and finds their magnitude,
+zeros, ±1.0 and the leading-zero count. The second normalizes, forms the
+repeated-pattern mantissa and rounds, and it is registered inside the output
+stage at edge 10. A lane that is not valid gets data 0 and descriptor number 0
+in the converter.
+
+The output stage holds six entries, a head register and five rows, one for each
+credit, and each entry gives exactly one shader transfer. ``shd_valid`` is the
+head's valid flip-flop ANDed with the port enable, and every other ``shd_*``
+output comes straight from a flip-flop. The credit return is a flip-flop that is
+high in the cycle after each transfer. A credit thus goes round a loop of five
+edges, and six credits sustain one entry per cycle.
 
 
 Pipeline
@@ -245,29 +335,35 @@ resident lines.
      - line tags compared, hit vectors registered
    * - 5
      - allocate
-     - forwarding, slots chosen, counts raised, entry registered (as the head
-       when the queue is empty)
+     - forwarding, slots taken from the pool, slot changes registered, entry
+       written into a prefetch row
    * - 6
+     - head load
+     - entry and its bank plan loaded into the head register
+   * - 7
      - bank read
      - head released, banks capture the rows
-   * - 7
+   * - 8
      - rotate
      - words selected and shifted, 16 bytes registered beside the converter
-   * - 8
+   * - 9
      - convert 1
      - first conversion stage
-   * - 9
-     - convert 2
-     - output register loaded
    * - 10
+     - convert 2
+     - output stage loaded
+   * - 11
      - transfer
      - ``shd_valid`` and ``shd_ready`` high
 
-The first attributes transfer at edge 10, and the eighth attribute of an
-8-attribute vertex at edge 13, against the limit of 15. A vertex with all 16
-descriptors enabled ends at edge 17, because its later attributes wait for the
-lanes. Stalls of the front pipeline (queue full, no free slot, request queue
-full) hold stages 1 to 5.
+The first attributes transfer at edge 11, and the eighth attribute of an
+8-attribute vertex at edge 14, against the limit of 15. A vertex with all 16
+descriptors enabled ends at edge 18, because its later attributes wait for the
+lanes. The head-load stage costs one edge. It lets the release plan the next
+head's bank reads from the prefetch row's flip-flops, which keeps the one-cycle
+fill-release loop short (see Release and bank reads). The run ``test=latency``
+measured 14 edges for the eighth attribute (``FIGURE resident_latency_cycles``).
+Stalls are given under Coalescing.
 
 
 Memories
@@ -316,9 +412,12 @@ rotator.
 Pending queue
 -------------
 
-The queue is the 64 × 64 macro plus a head register and prefetch registers.
-Each lane l takes bits [l × 31 +: 31] of the word, the last flag is bit 62, and
-bit 63 is 0. At ``LANES`` = 1 the second lane's field is 0.
+The queue holds 68 entries: the head register, three prefetch rows and the 64
+rows of the 64 × 64 macro. An entry skips the macro when nothing older is stored
+in it, so a macro row is never read at the edge at which it is written. The
+macro is read ahead while the filled prefetch rows and the read in flight number
+at most two. Each lane l takes bits [l × 31 +: 31] of the word, the last flag is
+bit 62, and bit 63 is 0. At ``LANES`` = 1 the second lane's field is 0.
 
 .. list-table:: Read field of a queue entry (31 bits)
    :header-rows: 1
@@ -450,10 +549,18 @@ commits, the slots, all queues, the recent lines, the MBIST state and the sticky
 status bits. The line buffer and queue macros keep their contents, which no slot
 names afterwards. The AHB side answers every access with ERROR while it sees the
 core in reset, and it sees the core in reset from at most four ``hclk`` periods
-after ``rst`` rises until at most four ``hclk`` periods after ``rst`` falls. The
-L2 crossbar's request and return queues for this unit are reset with ``rst_n``,
-and every read accepted from this unit must be drained or cancelled before
-``rst_n`` is released (*Poyang-VAF integration notes*, section L2 crossbar).
+after ``rst`` rises until at most four ``hclk`` periods after ``rst`` falls. An
+access that gets ERROR because the core is in reset has no effect. A write
+changes no register and requests no commit or command, also when it is presented
+in the first ``hclk`` cycle after ``rst_n`` rises.
+
+The L2 crossbar's request and return queues for this unit are reset with
+``rst_n``, and beats that return while ``rst_n`` is low are dropped by the return
+queue. Every read accepted from this unit must be drained or cancelled before
+``rst_n`` is released, including reads that have left the crossbar's queues
+(*Poyang-VAF integration notes*, section L2 crossbar). With this rule the
+crossbar never sends a beat that the unit does not expect, so ``FILL_ERROR``
+marks a fault outside the unit, and a core reset clears it.
 
 A fabric reset alone leaves the core running with its registers intact. An
 access whose request was raised before the reset is performed by the core with
@@ -503,9 +610,10 @@ location after global placement. A chain that passes from one clock to the other
 gets a lockup latch, and no chain ends on the first stage of a synchronizer.
 Clock gates are the kit's ICG cells behind the ``vaf_clock_gate`` wrapper, and
 their test enable is ``scan_en`` or ``scan_mode``. Clock gates serve the wide
-data registers (fill data, descriptor storage, line tags, tag FIFO, output FIFO
-and prefetch data). A register with reset on a gated clock has its reset in the
-enable.
+data registers (fill data, descriptor storage, line tags, the compare register
+and the record of the entry ahead, tag FIFO, prefetch rows, held rotator words,
+the converter stage and the output stage). A register with reset on a gated
+clock has its reset in the enable.
 
 MBIST
 -----
@@ -514,10 +622,11 @@ An MBIST controller in the core domain runs March C- (10 operations a row) on
 all nine macros in parallel over 128 rows with an all-ones write mask. The queue
 macro takes rows 0 to 63 within the same sweep. The controller is started and
 read through AHB registers. A run starts only when the unit is idle, and
-``idx_ready`` is low while it runs. At its end every slot is freed and the
-recent lines are invalidated, so no pattern data is ever returned as a line.
-The testbench must show the run passing on the final netlist and, with the
-planted stuck bit, flagging every macro.
+``idx_ready`` is low while it runs. Idle also requires that no index is accepted
+at the same edge, so a run never starts at the edge of an index transfer. At its
+end every slot is freed and the recent lines are invalidated, so no pattern data
+is ever returned as a line. The testbench must show the run passing on the final
+netlist and, with the planted stuck bit, flagging every macro.
 
 
 Floorplan
@@ -528,47 +637,44 @@ index-fetch block sits. Utilization is counted as cells and macros over the area
 of the L, not of the box. Every edge lies on the 0.27 um row grid and thus on the
 0.054 um site grid.
 
-.. list-table:: Outline derivation
+The floorplan stage sizes the L from the synthesized netlist, with every
+flip-flop counted at the size of its scan flip-flop. The L must hold cells and
+macros at 52% utilization. The box side is √(1.5 × that area), rounded up to the
+row grid, and the notch side is the box side / √3, rounded to the row grid, so
+the notch takes a third of the box. The table gives the outline of the first
+placement run. The outline is fixed at RTL freeze.
+
+.. list-table:: Outline of the first placement run
    :header-rows: 1
    :widths: 35 20 45
 
    * - Quantity
      - Value
      - Derivation
-   * - Standard cells
-     - 7,150 um²
-     - about 55,000 placed cells at about 0.13 um², scan flip-flops and hold
-       buffers included
    * - Macros
      - 2,481 um²
      - 8 × 8.36 × 33.6 um plus 8.36 × 28.0 um
-   * - Area of the L needed
-     - 18,522 um²
-     - 9,631 um² at 52% utilization
    * - Bounding box
-     - 166.59 × 166.59 um
-     - side √(1.5 × 18,522) = 166.7 um, rounded to 617 rows
+     - 174.15 × 174.15 um
+     - 645 rows
    * - Notch
-     - 96.12 × 96.12 um
-     - side / √3, rounded to 356 rows (33.3% of the box)
+     - 100.44 × 100.44 um
+     - 372 rows
    * - Arm width
-     - 70.47 um
-     - 261 rows
+     - 73.71 um
+     - 273 rows
    * - Area of the L
-     - 18,513 um²
-     - 166.59² − 96.12²
+     - 20,240 um²
+     - 174.15² − 100.44²
    * - Utilization
-     - 52.0%
-     - 9,631 / 18,513
-
-These sizes rest on the size estimate below. You re-derive them from the first
-synthesis and placement, and the final outline is fixed at RTL freeze.
+     - 51.9%
+     - cells and macros over the L
 
 The eight banks (8.36 × 33.6 um) stand upright in one row along the south edge.
 They are mirrored in pairs (MY and R0) so that the pins of each pair face one
-channel between them. Four pairs with an 18 um channel each take
-4 × (2 × 8.36 + 18) = 138.9 um of the 166.6 um edge. A channel row of 18 um is
-long enough for taps, which a row under 14 um beside a macro does not get, and
+channel between them. Four pairs with an 18.36 um channel each take
+4 × (2 × 8.36 + 18.36) = 140.3 um of the 174.15 um edge. A channel row of
+18.36 um is long enough for taps, which a row under 14 um beside a macro does not get, and
 the taps of every channel row are placed by script. Each bank's 64 fill bits
 enter on the south edge at its channel. The rotators sit above the western
 banks, and the converters and output stage north of them against the west edge,
@@ -590,30 +696,31 @@ Macro, pin and region placement are scripts that find objects by query.
    * - South
      - line request, fill return
      - 570
-     - 166.6 um
-     - 0.29 um
+     - 174.2 um
+     - 0.31 um
    * - West
      - shader input
      - 285
-     - 166.6 um
-     - 0.58 um
+     - 174.2 um
+     - 0.61 um
    * - Notch, lower inner edge
      - index input
      - 50
-     - 96.1 um
-     - 1.9 um
+     - 100.4 um
+     - 2.0 um
    * - Notch, left inner edge
      - AHB, ``hclk``, ``hresetn``
      - 88
-     - 96.1 um
+     - 100.4 um
      - 1.1 um
    * - West arm, north edge
      - ``clk``, ``rst_n``, scan
      - 36
-     - 70.5 um
+     - 73.7 um
      - 2.0 um
 
-Signal routing uses M1 to M7, and M8 and M9 carry power only.
+Signals are routed on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry
+power only.
 
 
 Clocking
@@ -632,16 +739,17 @@ Power grid and bumps
 ====================
 
 Supply comes from the chip's bump array at a 50 um pitch, with VDD and VSS
-alternating along rows and columns. A bump counts when its centre lies over the
-L, and it feeds only the strap segments under its pad that lie within the L. The
-pad is taken as 20 um across. The grid runs from the M1 rails up to M7, and M8
-and M9 carry power only. Because a checkerboard alternates rails along each
-column, M9 runs in VDD and VSS pairs under every bump column.
+alternating along rows and columns. The pad is taken as 20 um across. The grid
+runs from the M1 rails up to M7, and M8 and M9 carry power only. Because a
+checkerboard alternates rails along each column, M9 runs in VDD and VSS pairs
+under every bump column, with VDD to the west. A bump counts when its centre and
+the M9 strap of its rail under that centre lie over the L, and it feeds only the
+strap segments under its pad that lie within the L.
 
-The array's offset from the block's origin (the southwest corner) is chosen so
-that each rail has at least four bumps and each arm holds bumps of both rails.
-The L covers 18,513 / 2,500 = 7.4 pitch cells, so the offset matters. With the
-same offset o in x and y:
+The array's offset from the block's origin (the southwest corner) must give each
+rail at least four bumps and each arm bumps of both rails. The L covers
+20,240 / 2,500 = 8.1 pitch cells, so the offset matters. With the same offset o
+in x and y, the outline of the first placement run gives:
 
 .. list-table:: Bumps over the L
    :header-rows: 1
@@ -651,22 +759,31 @@ same offset o in x and y:
      - Bumps
      - Per rail
      - Pads
-   * - 0 to 16.59 um
+   * - 0 to 2.3 um
+     - 10
+     - 4 and 6
+     - the VDD straps of the west column lie off the L
+   * - 2.3 to 21.4 um
      - 12
      - 6
-     - four columns and rows, two of each rail in each arm. At o = 8.3 um
-       every outer pad has 18.3 of its 20 um over the L.
-   * - 16.59 to 20.47 um
-     - 8
-     - 4
-     - three columns and rows, every pad fully over the L
-   * - 20.47 to 50 um
-     - 5
+     - four columns and rows, two of each rail in each arm. Every pad lies
+       fully over the L for o from 10 to 13.7 um.
+   * - 21.4 to 23.7 um
+     - 10 or 11
+     - 4 to 6
+     - some VSS straps lie off the L
+   * - 23.7 to 50 um
+     - 5 or 6
      - 2 or 3
      - fails the rule
 
-The power-grid stage chooses the offset with the early drop estimate, and the
-integration notes carry the figure.
+The power-grid stage tries x and y offsets in steps of 1 um with either rail on
+the first bump. Among the offsets that meet the rule, it takes the one with the
+most fully fed bumps on the poorer rail, then the one with the most pad area on
+the poorer rail. The first placement run chose (10, 10) um with VDD on the bump
+nearest the origin, which puts 6 VDD and 6 VSS bumps over the L, every pad fully
+inside. Its early drop estimate at placement was 2.08% on VDD and 1.99% on VSS,
+against 2.4%. The offset is fixed with the outline at RTL freeze.
 
 The limit is 3% static drop per rail at 1.25 times the peak-workload power.
 Static drop is linear in current, so sign-off holds the drop at the measured
@@ -732,7 +849,7 @@ timing across a hierarchy does not apply to it.
 Size
 ====
 
-.. list-table:: Cells at ``LANES`` = 2 (estimate)
+.. list-table:: Planned cells at ``LANES`` = 2
    :header-rows: 1
    :widths: 70 30
 
@@ -765,9 +882,13 @@ Size
    * - Hold buffers and clock tree after placement
      - about 2,500
 
-After the first synthesis you set ``LANES`` to the value whose placed count comes
-nearest 50,000 cells, within 1 and 2. If the count calls for it, the planned size
-is corrected instead.
+``LANES`` is set to the value, 1 or 2, whose placed count comes nearest 50,000
+cells. In the first placement run, synthesis gave 46,832 cells at ``LANES`` = 2,
+2.0% of them SLVT, and the placed netlist held 51,668 cells. ``LANES`` = 2 is
+kept, because 51,668 is the count nearest 50,000. ``LANES`` = 1 removes about
+5,700 cells of the back end and one address generator, and it fails the latency
+limit, because the eighth attribute of an 8-attribute vertex would transfer at
+edge 18.
 
 
 Verification
@@ -828,32 +949,56 @@ self-test, and ``pytest model`` runs its tests. The conversion vectors
 The runs report ``bench_attributes_per_cycle`` (at least 2.0) and
 ``bench_max_resident_latency_cycles`` (at most 15) to sign-off.
 
+The slot protocol and the coalescer and tracker pipeline are also checked in
+two Murphi models, which you run with ``make model``. They are written from this
+document, and their sizes and results are given in *Poyang-VAF model checking*.
+
+The synthesized netlist and the placed netlist are each proved equivalent to
+the RTL in the functional mode (``make equivalence-synth`` and
+``make equivalence-placed``). ``scan_en`` and ``scan_mode`` are held at 0, and
+``scan_out`` is removed from both sides, because the chains exist only in the
+netlist. Registers are paired by the proof, not by name. The request queue
+reads its row fields past the last row, so the reference holds X there, and
+every X of the reference is taken as a don't-care that the netlist may give any
+value for. This holds for every X of the reference, not only for those reads.
+The proof says nothing about scan mode, about the behaviour of the clock-domain
+crossings or about glitches.
+
 
 Figures from runs
 =================
 
-The figures below come from runs that have not been made yet. Each is entered
-here with the name of the run that made it, and until then the row stays empty.
+Each figure below names the run that made it. A row without a value is filled
+from the record of its run in ``runs/`` once that run has been made.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 35 20
+   :widths: 40 30 30
 
    * - Figure
      - Run
      - Value
+   * - Synthesized cells at ``LANES`` = 2
+     - first placement run, synthesis
+     - 46,832 (2.0% SLVT)
    * - Synthesized cells, by unit
-     - first synthesis
+     - first placement run, synthesis
      -
    * - Placed cells and chosen ``LANES``
-     - trial placement
-     -
-   * - Final outline (box, notch, area of the L)
+     - first placement run
+     - 51,668, ``LANES`` = 2
+   * - Outline at the floorplan (box, notch, arm, area of the L, utilization)
+     - first placement run
+     - 174.15 um, 100.44 um, 73.71 um, 20,240 um², 51.9%
+   * - Final outline
      - RTL freeze
      -
    * - Bump offset and bumps per rail
-     - power-grid stage
-     -
+     - first placement run
+     - (10, 10) um, 6 VDD and 6 VSS
+   * - Early drop estimate per rail, against 2.4%
+     - first placement run
+     - 2.08% VDD, 1.99% VSS
    * - Peak-workload power and drop per rail
      - sign-off
      -
@@ -863,6 +1008,12 @@ here with the name of the run that made it, and until then the row stays empty.
    * - Scan chain lengths
      - scan stitching
      -
-   * - Attributes per cycle and resident latency
-     - ``test=workload``, ``test=latency``
-     -
+   * - Attributes per cycle
+     - ``test=workload``
+     - 2.000
+   * - Resident latency
+     - ``test=latency``
+     - 14 edges
+   * - Two aligned float3 streams, attributes per cycle
+     - ``test=coalesce``
+     - 1.993
