@@ -49,9 +49,9 @@ read_rtl -top vaf {*}$rtl_files
 link_design vaf
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-# Build for the core clock
+# Build for the core clock, keeping the inner stages for eqcheck
 puts "synthesis: mapping at the slow corner"
-synthesize -effort high
+synthesize -effort high -stages $output_dir/stages
 
 # Write the netlist with unit paths in the instance names
 write_netlist -flat -paths $output_dir/vaf.v

@@ -1,0 +1,13 @@
+# Equivalence of the netlists with the RTL
+
+EQUIVALENCE = GATESYN=$(GATESYN) python3 tools/equivalence.py
+
+.PHONY: equivalence-synth equivalence-placed
+
+# Prove the synthesized netlist
+equivalence-synth: build/synth/vaf.v
+	$(EQUIVALENCE) synth build/synth/vaf.v build/synth/stages
+
+# Prove the placed netlist with the stages of the synthesis it came from
+equivalence-placed: build/place/placed.odb
+	$(EQUIVALENCE) placed build/place/placed.v build/synth/stages
