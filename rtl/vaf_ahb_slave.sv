@@ -23,15 +23,16 @@ module vaf_ahb_slave (
 
   // Request to the core
   output logic        request,
+  output logic        core_ready_seen,
   output logic [9:0]  request_address,
   output logic        request_write,
   output logic [31:0] request_write_data,
 
   // Response from the core, clk domain
   input  logic        acknowledge,
+  input  logic        refusal,
   input  logic        core_ready,
-  input  logic [31:0] response_data,
-  input  logic        response_error
+  input  logic [31:0] response_data
 );
 
   logic address_phase;
@@ -39,7 +40,8 @@ module vaf_ahb_slave (
   logic size_error;
   logic reset_seen;
   logic acknowledge_seen;
-  logic core_ready_seen;
+  logic refusal_seen;
+  logic answered;
   logic serving;
   logic start;
   logic refuse;
@@ -56,6 +58,15 @@ module vaf_ahb_slave (
     .rst(1'b0),
     .d(acknowledge),
     .q(acknowledge_seen)
+  );
+
+  vaf_sync #(
+    .RESET_VALUE(1'b0)
+  ) u_refusal_sync (
+    .clk(hclk),
+    .rst(1'b0),
+    .d(refusal),
+    .q(refusal_seen)
   );
 
   vaf_sync #(
@@ -79,8 +90,8 @@ module vaf_ahb_slave (
   end
 
   // Track the data phase
-  // The flag clears on raw hresetn only, so an address phase in the first
-  // cycle after release is kept while hrst still holds the engine below.
+  // The flag clears on raw hresetn only. An address phase in the first cycle
+  // after release is then kept while the engine below waits for the port enable.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       pending <= 1'b0;
@@ -91,8 +102,9 @@ module vaf_ahb_slave (
     end
   end
 
-  // Hold the engine from raw reset until the port enable returns
-  // The port enable lags raw hresetn by two edges, so this flag covers the gap.
+  // Hold the engine through reset
+  // The port enable falls two edges after raw hresetn, and this flag blocks the
+  // engine in between.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       reset_seen <= 1'b0;
@@ -102,13 +114,16 @@ module vaf_ahb_slave (
   end
 
   // Decide the data phase
+  // A refused write comes back on its own handshake line and synchronizer, which
+  // keeps the response kind out of the data crossing.
+  assign answered = acknowledge_seen || refusal_seen;
   assign serving = pending && !ahb_hreadyout && !ahb_hresp && reset_seen && port_en;
-  assign start = serving && !request && !size_error && core_ready_seen && !acknowledge_seen;
+  assign start = serving && !request && !size_error && core_ready_seen && !answered;
   assign refuse = serving && !request && (size_error || !core_ready_seen);
-  assign finish = serving && request && acknowledge_seen;
-  assign abandon = serving && request && !acknowledge_seen && !core_ready_seen;
-  assign error_start = refuse || abandon || (finish && response_error);
-  assign okay_done = finish && !response_error;
+  assign finish = serving && request && answered;
+  assign abandon = serving && request && !answered && !core_ready_seen;
+  assign error_start = refuse || abandon || (finish && !acknowledge_seen);
+  assign okay_done = finish && acknowledge_seen;
 
   // Raise and drop the request
   always_ff @(posedge hclk) begin
@@ -150,7 +165,7 @@ module vaf_ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
-    if (finish) begin
+    if (okay_done) begin
       ahb_hrdata <= response_data;
     end
   end

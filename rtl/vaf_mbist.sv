@@ -10,7 +10,7 @@ module vaf_mbist (
   output logic             done,
   output logic [8:0]       fail,
 
-  // Macro access, shared by all nine wrappers
+  // Macro access, common to all nine wrappers
   output logic             select,
   output logic             read_enable,
   output logic [6:0]       read_row,
@@ -79,7 +79,9 @@ module vaf_mbist (
       finishing <= 1'b0;
       case (phase)
         STOPPED: begin
-          busy <= finishing ? 1'b0 : busy;
+          if (finishing) begin
+            busy <= 1'b0;
+          end
           if (start) begin
             phase <= LEAD;
             busy <= 1'b1;
@@ -168,9 +170,9 @@ module vaf_mbist (
   end
 
   // Check the select sequence
-  // The select is held constant by case analysis in each mode, so its edges
-  // are untimed and must be two idle cycles away from every macro access. A
-  // core reset aborts a run and drops the select at once, so it is exempt.
+  // Case analysis holds the select constant in each mode and leaves its edges
+  // untimed, which is why they stay two idle cycles away from every macro
+  // access. A core reset aborts a run and drops the select at once, and is exempt.
   assert property (@(posedge clk) disable iff (rst)
     (read_enable || write_enable) |-> select);
 

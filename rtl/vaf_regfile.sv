@@ -9,15 +9,16 @@ module vaf_regfile #(
 
   // Request from the AHB slave, hclk domain
   input  logic              request,
+  input  logic              core_ready_seen,
   input  logic [9:0]        request_address,
   input  logic              request_write,
   input  logic [31:0]       request_write_data,
 
   // Response to the AHB slave
   output logic              acknowledge,
+  output logic              refusal,
   output logic              core_ready,
   output logic [31:0]       response_data,
-  output logic              response_error,
 
   // Committed descriptor table
   output logic [15:0][47:0] desc_base,
@@ -47,9 +48,12 @@ module vaf_regfile #(
   localparam logic [31:0] ID_VALUE = 32'h5641_4600 + 32'(LANES);
 
   logic              request_seen;
+  logic              ready_echo;
+  logic [1:0]        quiet_cycles;
   logic              accept;
   logic              decode;
   logic              access;
+  logic              write_access;
   logic [9:0]        access_address;
   logic              access_write;
   logic [31:0]       access_write_data;
@@ -72,7 +76,7 @@ module vaf_regfile #(
   logic              mbist_pass;
   logic [7:0]        status;
 
-  // Synchronize the request
+  // Synchronize the request and the ready echo
   vaf_sync #(
     .RESET_VALUE(1'b0)
   ) u_request_sync (
@@ -82,19 +86,37 @@ module vaf_regfile #(
     .q(request_seen)
   );
 
-  // Wait for a low request after reset
-  // A request left high across a core reset belongs to an access that the
-  // AHB side answers with ERROR, so it must not be performed here.
+  vaf_sync #(
+    .RESET_VALUE(1'b0)
+  ) u_ready_echo_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d(core_ready_seen),
+    .q(ready_echo)
+  );
+
+  // Become ready after reset
+  // Wait until the AHB side has seen this side down and the request has stayed
+  // low for four cycles. A request raised before the AHB side saw the reset is
+  // then answered there with ERROR and never performed here, however short the
+  // reset was.
   always_ff @(posedge clk) begin
     if (rst) begin
       core_ready <= 1'b0;
-    end else if (!request_seen) begin
-      core_ready <= 1'b1;
+      quiet_cycles <= 2'd0;
+    end else if (!core_ready) begin
+      if (ready_echo || request_seen) begin
+        quiet_cycles <= 2'd0;
+      end else if (quiet_cycles == 2'd3) begin
+        core_ready <= 1'b1;
+      end else begin
+        quiet_cycles <= quiet_cycles + 2'd1;
+      end
     end
   end
 
   // Copy the request into the core
-  assign accept = core_ready && request_seen && !acknowledge && !decode && !access;
+  assign accept = core_ready && request_seen && !acknowledge && !refusal && !decode && !access;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -104,19 +126,24 @@ module vaf_regfile #(
     end
   end
 
-  // Decode, perform, then acknowledge
+  // Decode, perform, then answer
   always_ff @(posedge clk) begin
     if (rst) begin
       decode <= 1'b0;
       access <= 1'b0;
+      write_access <= 1'b0;
       acknowledge <= 1'b0;
+      refusal <= 1'b0;
     end else begin
       decode <= accept;
       access <= decode;
+      write_access <= decode && access_write;
       if (access) begin
-        acknowledge <= 1'b1;
+        acknowledge <= !write_refused;
+        refusal <= write_refused;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
+        refusal <= 1'b0;
       end
     end
   end
@@ -138,8 +165,8 @@ module vaf_regfile #(
   end
 
   // Qualify the writes
-  assign control_write = access && access_write && register_hit[1];
-  assign status_write = access && access_write && register_hit[2];
+  assign control_write = write_access && register_hit[1];
+  assign status_write = write_access && register_hit[2];
 
   always_comb begin
     write_refused = 1'b0;
@@ -148,7 +175,7 @@ module vaf_regfile #(
         write_refused = access_write;
       end
       for (int w = 0; w < 4; w++) begin
-        word_write[d][w] = access && access_write && word_hit[d][w] && !pending[d];
+        word_write[d][w] = write_access && word_hit[d][w] && !pending[d];
       end
     end
   end
@@ -360,7 +387,6 @@ module vaf_regfile #(
   always_ff @(posedge clk) begin
     if (access) begin
       response_data <= read_value;
-      response_error <= write_refused;
     end
   end
 
