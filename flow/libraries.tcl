@@ -4,7 +4,7 @@ source flow/settings.tcl
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set macro_lib_dir build/lib
-set_thread_count 4
+set_thread_count 6
 
 # Read the technology, cells and register files
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

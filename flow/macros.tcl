@@ -16,15 +16,14 @@ if {[llength $banks] != 8 || [llength $queues] != 1} {
 
 # Stand the banks upright along the south edge in mirrored pairs
 # The pins are on the left edge, so the first bank of a pair is mirrored (MY)
-# and both pin edges face the channel between them. Pairs meet back to back,
-# so no short row is left between them.
+# and both pin edges face the channel between them. Pairs abut exactly, so no
+# row and no gap below the spacing of the banks' obstructions is left between them.
 set bank_width 8.36
 set bank_height 33.6
 set channel_centers {}
-set cursor 0.0
 for {set pair 0} {$pair < 4} {incr pair} {
-    set left [expr {$site_width * ceil($cursor / $site_width)}]
-    set right [expr {$site_width * ceil(($left + $bank_width + $channel) / $site_width)}]
+    set left [expr {round($pair * (2 * $bank_width + $channel) * 1000) / 1000.0}]
+    set right [expr {round(($left + $bank_width + $channel) * 1000) / 1000.0}]
     place_macro -macro_name [lindex $banks [expr {2 * $pair}]] -location [list $left 0] -orientation MY -exact
     place_macro -macro_name [lindex $banks [expr {2 * $pair + 1}]] -location [list $right 0] -orientation R0 -exact
     lappend channel_centers [expr {($left + $bank_width + $right) / 2.0}]
@@ -32,6 +31,20 @@ for {set pair 0} {$pair < 4} {incr pair} {
     puts [format "macros: pair %d at x %.3f and %.3f um" $pair $left $right]
 }
 set bank_row_end $cursor
+
+# Keep logic out of the channels between the banks
+# The banks block M1 to M4, so across the bank row only M6 runs east and west.
+# The fill beat is rotated across all eight banks before the write, and that
+# crossbar overflows M6 when its cells sit in the channels. With soft
+# blockages there, the fill registers and the rotation stand above the banks,
+# and the channels keep their vertical wires to the pins, taps and buffers.
+foreach center $channel_centers {
+    set half [expr {$channel / 2.0 - $macro_halo}]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round(($center - $half) * $dbu)}] 0 \
+        [expr {round(($center + $half) * $dbu)}] [expr {round(($bank_height + $macro_halo) * $dbu)}]]
+    $blockage setSoft
+}
 
 # Put the queue macro above the eastern banks, flush with the east edge
 # Its row lies on both the placement rows (0.27 um) and the M4 pin tracks (0.048 um).

@@ -3,8 +3,9 @@
 # Spread ports evenly over the free tracks of one edge segment
 # Horizontal edges take the vertical M5, vertical edges the horizontal M4.
 # Tracks under a supply strap of the same layer are skipped. On the notch's
-# edges the pin is set inside the L by half its length, because only the
-# bounding box can be reached with -force_to_die_boundary.
+# edges the pin is set 0.1 um inside the L, because only the bounding box can
+# be reached with -force_to_die_boundary, and the router takes the notch as an
+# obstruction that a pin touching it shorts to.
 proc place_along {ports layer from to {inward {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -25,7 +26,7 @@ proc place_along {ports layer from to {inward {}}} {
                 set box [lmap value $box { expr {double($value) / $dbu} }]
                 lassign $box left bottom right top
                 set across [expr {$vertical_layer ? [list $bottom $top] : [list $left $right]}]
-                if {[lindex $across 0] > $edge + 0.2 || [lindex $across 1] < $edge - 0.2} continue
+                if {[lindex $across 0] > $edge + 0.4 || [lindex $across 1] < $edge - 0.4} continue
                 lappend blocked [expr {$vertical_layer ? [list $left $right] : [list $bottom $top]}]
             }
         }
@@ -53,7 +54,7 @@ proc place_along {ports layer from to {inward {}}} {
         set name [lindex $ports $index]
         if {[llength $inward]} {
             lassign $inward dx dy
-            set location [list [expr {[lindex $location 0] + 0.042 * $dx}] [expr {[lindex $location 1] + 0.042 * $dy}]]
+            set location [list [expr {[lindex $location 0] + 0.142 * $dx}] [expr {[lindex $location 1] + 0.142 * $dy}]]
             place_pin -pin_name $name -layer $layer -location $location -pin_size $size
         } else {
             place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary

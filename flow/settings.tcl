@@ -15,6 +15,9 @@ set bump_pitch 50.0
 set pad 20.0
 set supply_volts 0.7
 set m5_pitch 1.8
+set m5_offset 0.3
+set m5_width 0.12
+set m5_spacing 0.072
 set m6_pitch 2.7
 set m7_pitch 5.4
 set m8_width 1.8
@@ -25,7 +28,23 @@ set m9_spacing 1.0
 set m9_pitch [expr {$bump_pitch / 8}]
 
 # Placement
-set placement_density 0.55
+set placement_density 0.62
 
 # Scan
 set chain_count 16
+
+# Clock trees and repair
+set clock_skew 25
+set setup_margin 10
+set hold_margin 15
+
+# Routing
+set low_layer_adjustment 0.0
+set high_layer_adjustment 0.0
+set route_iterations 64
+set fill_cells {}
+foreach threshold {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$threshold
+    }
+}
