@@ -1,0 +1,33 @@
+# Continuous integration
+
+.PHONY: ci ci-model ci-bench ci-flow ci-placed-design ci-early ci-floorplan
+
+ci: ci-model ci-bench ci-flow ci-placed-design equivalence-placed ci-early ci-floorplan
+	@echo "ci: every step passed"
+
+# Test the reference model
+ci-model:
+	python3 -m pytest -q model/test_model.py
+
+# Run the bench and its mutants through the sign-off
+ci-bench:
+	signoff run signoff/vaf.toml --only lock,design,bench,mutants --out build/signoff-ci
+
+# Run the flow through placement
+ci-flow:
+	$(MAKE) place
+
+# Hold the placed design to its constraints, macros and supplies in every mode
+ci-placed-design: ci-flow
+	for mode in func scan_shift mbist; do \
+		MODE=$$mode PLACED_DB=build/place/placed.odb $(LAYOUT) checks/placed_design.tcl || exit 1; \
+	done
+
+# Check constraints and taps on the placed design
+ci-early: ci-flow
+	signoff run signoff/vaf.toml --early build/place/placed.def --out build/signoff-early
+
+# Hold the floorplan and scan chains to their targets
+ci-floorplan: ci-flow
+	python3 checks/floorplan.py build/floorplan/floorplan.def build/place/placed.def
+	python3 -m pytest -q checks/test_floorplan.py
