@@ -35,20 +35,21 @@ module vaf_ahb_slave (
   input  logic [31:0] response_data
 );
 
-  logic address_phase;
-  logic pending;
-  logic size_error;
-  logic reset_seen;
-  logic acknowledge_seen;
-  logic refusal_seen;
-  logic answered;
-  logic serving;
-  logic start;
-  logic refuse;
-  logic finish;
-  logic abandon;
-  logic error_start;
-  logic okay_done;
+  logic       address_phase;
+  logic [9:0] phase_address;
+  logic       phase_write;
+  logic       pending;
+  logic       size_error;
+  logic       reset_seen;
+  logic       acknowledge_seen;
+  logic       refusal_seen;
+  logic       answered;
+  logic       serving;
+  logic       start;
+  logic       refuse;
+  logic       finish;
+  logic       error_start;
+  logic       okay_done;
 
   // Synchronize the core handshake
   vaf_sync #(
@@ -83,8 +84,8 @@ module vaf_ahb_slave (
 
   always_ff @(posedge hclk) begin
     if (address_phase) begin
-      request_address <= ahb_haddr[11:2];
-      request_write <= ahb_hwrite;
+      phase_address <= ahb_haddr[11:2];
+      phase_write <= ahb_hwrite;
       size_error <= (ahb_hsize != 3'b010) || (ahb_haddr[1:0] != 2'b00);
     end
   end
@@ -121,24 +122,26 @@ module vaf_ahb_slave (
   assign start = serving && !request && !size_error && core_ready_seen && !answered;
   assign refuse = serving && !request && (size_error || !core_ready_seen);
   assign finish = serving && request && answered;
-  assign abandon = serving && request && !answered && !core_ready_seen;
-  assign error_start = refuse || abandon || (finish && !acknowledge_seen);
+  assign error_start = refuse || (finish && !acknowledge_seen);
   assign okay_done = finish && acknowledge_seen;
 
   // Raise and drop the request
+  // A fabric reset leaves the handshake running until the core answers or is
+  // seen in reset. The core then never copies holding registers that a new
+  // access has overwritten, and an access cut off here still completes there.
   always_ff @(posedge hclk) begin
-    if (hrst) begin
-      request <= 1'b0;
-    end else if (start) begin
+    if (start) begin
       request <= 1'b1;
-    end else if (finish || abandon) begin
+    end else if (answered || !core_ready_seen) begin
       request <= 1'b0;
     end
   end
 
-  // Hold the write data
+  // Load the holding registers
   always_ff @(posedge hclk) begin
     if (start) begin
+      request_address <= phase_address;
+      request_write <= phase_write;
       request_write_data <= ahb_hwdata;
     end
   end
