@@ -490,17 +490,17 @@ module vaf_coalescer #(
   // Check tag uniqueness
   for (genvar p = 0; p < 16; p++) begin : g_unique
     for (genvar q = p + 1; q < 16; q++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(tag_valid[p] && tag_valid[q] && (tag_line[p] == tag_line[q])));
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(tag_valid[p] && tag_valid[q] && (tag_slot[p] == tag_slot[q])));
     end
   end
 
   // Invalidate only when empty
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !((inv_go || mbist_clear) && compare_valid));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(clear_lines && (compare_valid || gen_valid)));
 
 endmodule

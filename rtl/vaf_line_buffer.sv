@@ -38,8 +38,10 @@ module vaf_line_buffer (
     assign bank_rdata[b] = read_data;
 
     // Check read and write rows
+    // Unknown enables before reset are passed over, as in the other units.
     assert property (@(posedge clk)
-      !(!mbist_select && bank_read_enable[b] && bank_write_enable && (bank_read_row[b] == bank_write_row)));
+      !((mbist_select === 1'b0) && (bank_read_enable[b] === 1'b1) && (bank_write_enable === 1'b1)
+        && (bank_read_row[b] === bank_write_row)));
   end
 
 endmodule

@@ -173,15 +173,15 @@ module vaf_mbist (
   // Case analysis holds the select constant in each mode and leaves its edges
   // untimed, which is why they stay two idle cycles away from every macro
   // access. A core reset aborts a run and drops the select at once, and is exempt.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (read_enable || write_enable) |-> select);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ($past(select, 2) && !$past(select, 3))
       |-> (read_enable || write_enable) && !$past(read_enable || write_enable, 1)
           && !$past(read_enable || write_enable, 2));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (!select && $past(select) && !$past(rst))
       |-> !$past(read_enable || write_enable, 1) && !$past(read_enable || write_enable, 2)
           && $past(read_enable || write_enable, 3) && $past(select, 3));

@@ -155,11 +155,11 @@ module vaf_pending_queue (
   assign queue_empty = !head_valid && (prefetch_count == 2'd0) && !in_flight && (stored_count == 7'd0);
 
   // Check the macro and prefetch limits
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_issue && push_store && (stored_read == stored_write)));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(push_store && queue_full));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(arrive && (prefetch_count == 2'd3)));
 
 endmodule

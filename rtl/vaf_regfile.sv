@@ -97,9 +97,8 @@ module vaf_regfile #(
 
   // Become ready after reset
   // Wait until the AHB side has seen this side down and the request has stayed
-  // low for four cycles. A request raised before the AHB side saw the reset is
-  // then answered there with ERROR and never performed here, however short the
-  // reset was.
+  // low for four cycles, so that a request raised before it saw the reset is
+  // answered there with ERROR and never performed here.
   always_ff @(posedge clk) begin
     if (rst) begin
       core_ready <= 1'b0;

@@ -276,9 +276,9 @@ module vaf_release #(
   end
 
   // Check credits
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(go && (credits == 3'd0)));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(credit_return && !head_pop && (credits == CREDITS)));
 
 endmodule

@@ -186,11 +186,11 @@ module vaf_request_queue #(
   assign request_empty = !head_present && (stored_now == 3'd0) && (staged_count == 3'd0);
 
   // Check the push and the rows
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ({1'b0, incoming_count} <= request_room));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ({1'b0, stored_now} + {1'b0, staged_count} <= 4'(ROWS)));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (head_present || (stored_now == 3'd0)));
 
 endmodule

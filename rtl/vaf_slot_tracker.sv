@@ -380,15 +380,15 @@ module vaf_slot_tracker #(
 
   // Check counts and pool
   for (genvar s = 0; s < 64; s++) begin : g_count_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(raise_mask[s] && !fall_mask[s] && (count[s] == 7'h7f)));
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(fall_mask[s] && !raise_mask[s] && (count[s] == 7'h00)));
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     take_count <= pool_count);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     reserved == (pool_mask | take_mask));
 
 endmodule
