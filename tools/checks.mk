@@ -1,0 +1,47 @@
+# Own sign-off checks
+
+POPPY ?= poppy
+CHECKS_PYTHON ?= $(PYTHON_EXE)
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_NETLIST ?= build/eco/final.v
+SCAN_CHAINS ?= build/place/scan_chains.txt
+SCAN_SEED ?= 1
+FOUR_STATE_SEED ?= 1
+FOUR_STATE_OPTIONS ?=
+IR_SUPPLY_VOLTS ?= 0.70
+IR_INPUT ?= $(firstword $(wildcard build/signoff-main/ir) build/place)
+FINAL_DEF ?= build/eco/final.def
+
+.PHONY: own-checks check-scan-shift check-four-state check-ir-map check-slvt
+
+own-checks: check-scan-shift check-four-state check-ir-map check-slvt
+	@echo "own checks: every check passed"
+
+# Shift through every chain of the final netlist with the kit's cell models, timing off
+# Poppy runs the kit's UDP cell models directly, so no other simulator is needed here.
+check-scan-shift:
+	@mkdir -p build/scan_shift
+	python3 checks/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--kit $(KIT_CELL_MODELS) --bench checks/scan_shift_tb.sv --out build/scan_shift \
+		sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
+	$(POPPY) --version | tee build/scan_shift/simulator.txt
+	$(POPPY) sim -f build/scan_shift/files.f --top scan_shift_tb -nospecify --threads 2 \
+		+chains=build/scan_shift/chains.mem +seed=$(SCAN_SEED) 2>&1 | tee build/scan_shift/scan_shift.log
+	python3 checks/scan_shift.py report build/scan_shift/scan_shift.log
+
+# Run the RTL in four states from reset through idle and two vertices
+check-four-state:
+	@mkdir -p build/four_state
+	$(POPPY) sim $(FOUR_STATE_OPTIONS) $(RTL) sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v sim/icg_model.v \
+		checks/four_state_tb.sv --top four_state_tb --seed $(FOUR_STATE_SEED) --threads 2 \
+		2>&1 | tee build/four_state/four_state.log
+	grep -q "^four state: PASS" build/four_state/four_state.log
+
+# Draw each rail's drop over the outline with the bumps
+check-ir-map:
+	$(CHECKS_PYTHON) checks/ir_map.py --input $(IR_INPUT) --bumps signoff/bumps.toml --def $(FINAL_DEF) \
+		--supply $(IR_SUPPLY_VOLTS) --out build/ir
+
+# Hold the SLVT share of the final cells to the specification's limit
+check-slvt:
+	python3 checks/slvt_share.py $(FINAL_DEF)
