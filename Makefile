@@ -142,3 +142,4 @@ clean:
 
 include tools/equivalence.mk
 include checks/ci.mk
+include tools/checks.mk
