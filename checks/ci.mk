@@ -9,9 +9,9 @@ ci: ci-model ci-bench ci-flow ci-placed-design equivalence-placed ci-early ci-fl
 ci-model:
 	python3 -m pytest -q model/test_model.py
 
-# Run the bench and its mutants through the sign-off
+# Run the bench, its coverage and mutants through the sign-off
 ci-bench:
-	signoff run signoff/vaf.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/vaf.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Run the flow through placement
 ci-flow:

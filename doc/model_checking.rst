@@ -195,6 +195,11 @@ the edge.
      - port
      - the oldest request leaves when ``req_ready`` is high
 
+The model keeps the plan's edges. The RTL reads the banks one edge later (edge
+7, through a prefetch row), transfers at edge 11 and lowers counts one edge
+after the last capture, which only keeps a slot longer. The model was not run
+again with these edges.
+
 The allocate stage stalls when fewer slots are free than the entry has misses,
 when the request queue has no room for them, or when the pending queue is full,
 each judged on the state before the edge. These and the two-cycle bank read are

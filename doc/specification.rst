@@ -642,7 +642,9 @@ flip-flop counted at the size of its scan flip-flop. The L must hold cells and
 macros at 52% utilization. The box side is √(1.5 × that area), rounded up to the
 row grid, and the notch side is the box side / √3, rounded to the row grid, so
 the notch takes a third of the box. The table gives the outline of the first
-placement run. The outline is fixed at RTL freeze.
+placement run. The outline is fixed at RTL freeze, which is declared at commit
+0883b5d with ``LANES`` = 2 and this outline. From there an RTL change
+needs a reason from a report, a review finding or a failing test.
 
 .. list-table:: Outline of the first placement run
    :header-rows: 1
@@ -983,7 +985,7 @@ from the record of its run in ``runs/`` once that run has been made.
      - 46,832 (2.0% SLVT)
    * - Synthesized cells, by unit
      - first placement run, synthesis
-     -
+     - see the trial synthesis record in ``runs/``
    * - Placed cells and chosen ``LANES``
      - first placement run
      - 51,668, ``LANES`` = 2
@@ -991,8 +993,8 @@ from the record of its run in ``runs/`` once that run has been made.
      - first placement run
      - 174.15 um, 100.44 um, 73.71 um, 20,240 um², 51.9%
    * - Final outline
-     - RTL freeze
-     -
+     - RTL freeze (commit 0883b5d)
+     - 174.15 um, 100.44 um, 73.71 um, 20,240 um², 51.9% at the floorplan
    * - Bump offset and bumps per rail
      - first placement run
      - (10, 10) um, 6 VDD and 6 VSS
@@ -1000,14 +1002,14 @@ from the record of its run in ``runs/`` once that run has been made.
      - first placement run
      - 2.08% VDD, 1.99% VSS
    * - Peak-workload power and drop per rail
-     - sign-off
-     -
+     - sign-off of the final layout (signoff-rerun)
+     - 0.57% VDD (3.99 mV), 0.56% VSS (3.92 mV)
    * - Worst setup slack at SS per mode
-     - sign-off
-     -
+     - sign-off of the final layout (signoff-main)
+     - +33.7 ps func and mbist, +689 ps scan_shift
    * - Scan chain lengths
-     - scan stitching
-     -
+     - scan shift simulation of the final netlist
+     - 16 chains of 709 or 710 flip-flops
    * - Attributes per cycle
      - ``test=workload``
      - 2.000

@@ -1,0 +1,93 @@
+# Poyang-VAF
+
+Poyang-VAF is the vertex attribute fetch unit of a GPU geometry front end. It
+takes vertex indices, walks a 16-entry attribute descriptor table, fetches the
+128-byte lines that hold each attribute from the L2 crossbar, keeps them in an
+8 KB line buffer of eight 128x64 register files, and delivers every attribute
+in index order as FP32 vectors on the shader input port. The block is flat,
+built in the ASAP7 kit at 943 ps (1.06 GHz) with two unpack lanes
+(`LANES` = 2), on an L-shaped outline whose notch holds the index-fetch block.
+
+![Routed layout](runs/layout.png)
+
+**The block is not signed off.** The figures below come from the layout of
+commit 0883b5d (RTL, constraints and flow), measured by the sign-off runs
+named in the last column and recorded in `runs/`. What is still open is listed
+under [Open items](#open-items) and in `signoff/pending`.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, every mode | +33.7 ps in func and mbist, +689 ps in scan_shift, TNS 0 | signoff-main, slack |
+| Hold at SS and FF, every mode | +34.9 ps at SS, +13.1 ps at FF | signoff-main, slack |
+| SLVT at most 35% of cells | 5.9% of 59,352 final cells | `make check-slvt`, final-2 |
+| Port budgets: fill 520 ps, index 330 ps, request 380 ps, shader 470 ps, AHB 1.1 ns on `hclk` | budgets set from the mean clock arrival; the sdc check passes on the placed design | CI, `signoff run --early` |
+| Static drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | 0.57% on VDD, 0.56% on VSS at peak-workload power | signoff-rerun, ir |
+| Two attributes per cycle without bank conflicts | 2.000 | bench `test=workload` |
+| Resident-line latency at most 15 cycles | 14 | bench `test=latency` |
+| Starting utilization 52% of the L | 51.9% (174.15 um box, 100.44 um notch, 20,240 um² L) | place-1 |
+| About 50,000 placed cells | 51,561 placed, 46,729 synthesized | final-2 |
+| MBIST passes in simulation of the final netlist | passes on the synthesized and final netlists, and flags a stuck bit in all nine macros | signoff-rerun, gatesim |
+| Balanced scan chains | 16 chains of 709 or 710 flip-flops | `make check-scan-shift` |
+
+## Building
+
+You need the installed synthesis, place-and-route, simulation and equivalence
+tools described in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python
+3.11, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the
+machine's `signoff` command, which judges the design. Results go to `build/`,
+which is not committed, and each stage reruns only when the content of its
+inputs changes.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command of CI: model tests, the bench with coverage and mutants through the sign-off, the flow through placement, the placed-design checks in every mode, equivalence of the placed netlist, the early sign-off and the floorplan check |
+| `make synth`, `make floorplan`, `make place` | synthesis, floorplan with the grid and scan swap, placement with scan stitching |
+| `make final` | clock trees, routing, ECO, GDS and the layout picture |
+| `make views` | hand-off views: LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode |
+| `make own-checks` | scan shift, four-state simulation, drop map and SLVT share |
+| `make signoff` | the whole sign-off run on the final layout |
+| `make model` | the Murphi models (outside CI) |
+
+## Documents
+
+- `doc/specification.rst`: the design, pipeline, floorplan, clocking and power grid
+- `doc/interface.rst`: ports, registers and the outcome of every collision
+- `doc/integration.rst`: rules for the integrator
+- `doc/design_review.rst`: the review's findings and the tests that cover them
+- `doc/model_checking.rst`: the Murphi models and their results
+- `runs/`: the run table and a record of each run that decided something
+
+## RTL freeze
+
+The RTL is frozen at commit 0883b5d with `LANES` = 2. The outline is fixed at
+a 174.15 um bounding box with a 100.44 um notch and 73.71 um arms (an L of
+20,240 um²). From here an RTL change needs a reason from a report, a review
+finding or a failing test.
+
+## Open items
+
+Each of these is also a row of `signoff/pending` where the sign-off judges it.
+
+- **Routing.** Two M4 spacing markers remain at bank 7's `rdata_out[2]` pin
+  (132.02, 0.37 um), which lies 0.024 um below the macro's own M4 VDD strap.
+  Rerouting the net in the ECO stage left them.
+- **Clock check.** The sign-off's `clocks` check has not finished on the final
+  layout. Its port audit covered 343 of about 1,030 ports in 50 minutes in the
+  first whole run. The flow's own report puts the port registers within
+  +15.6 ps and -7.6 ps of the mean arrival, against 30 ps.
+- **No whole run.** The final layout was judged in parts (see
+  `runs/first_signoff.rst`), so `runs/signoff.csv` is not recorded yet.
+- **Mutants.** Three of 50 drawn mutants survive: a half-cycle clock shift of
+  one staging register, IDLE without its front-end terms, and INVALIDATE taken
+  inside a vertex. Each changes timing that the ports show only in cycles that
+  an AHB access can't be placed on, and no better test has been written yet.
+- **Coverage.** One arm of the release logic (`rtl/vaf_release.sv`, a later
+  piece sharing an earlier piece's bank and row) is not reached by any run.
+- **Crossing.** The raw `hresetn` drives four flip-flops of the AHB slave, so
+  that an address phase in the first cycle after the fabric reset is kept. The
+  sign-off lists this crossing with its reason and doesn't verify it.
+- **Own checks.** The scan shift simulation runs without delays, and the
+  four-state check runs on the RTL only.
+- **Estimates.** Timing at the register files rests on their typical-only
+  abstract, so paths that touch them are estimates.
+- **`LANES` = 3** is not built. Elaboration stops for any value above 2.
