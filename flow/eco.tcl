@@ -63,19 +63,34 @@ if {$worst_setup < 0 || $worst_hold < 0 || $slew_violations + $cap_violations + 
     set violations [router_violations $results_dir/reports/final_drc.rpt]
 
     # Route the nets that still have violations once more from scratch
+    # M5 is blocked over their register-file pins meanwhile. A via dropped onto
+    # such a 24 nm pin gets a minimum-area patch on M4 that reaches into the
+    # macro and breaks spacing to its own VDD strap; a wire from the channel
+    # side needs no patch.
     if {$violations > 0} {
         set input [open $results_dir/reports/final_drc.rpt r]
         set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $input]]]
         close $input
+        set m5 [[ord::get_db_tech] findLayer M5]
+        set blockages {}
         set rerouted 0
         foreach name $names {
             set net [$block findNet [string range $name 4 end]]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![[[$iterm getInst] getMaster] isBlock]} continue
+                set pin [$iterm getBBox]
+                lappend blockages [odb::dbObstruction_create $block $m5 \
+                    [expr {[$pin xMin] - 60}] [expr {[$pin yMin] - 60}] [expr {[$pin xMax] + 60}] [expr {[$pin yMax] + 60}]]
+            }
             odb::dbWire_destroy [$net getWire]
             incr rerouted
         }
-        puts "eco: $rerouted nets with violations routed again"
+        puts "eco: $rerouted nets with violations routed again, M5 blocked over [llength $blockages] macro pins"
         detailed_route -droute_end_iter $route_iterations -verbose 1
+        foreach blockage $blockages {
+            odb::dbObstruction_destroy $blockage
+        }
         set violations [router_violations $results_dir/reports/final_drc.rpt]
     }
     write_db $results_dir/final.odb
