@@ -1,6 +1,6 @@
 # Layout picture
 
-# Read the placed design and draw it
+# Read the design and draw it
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -9,5 +9,6 @@ read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_lef $platform_dir/lef/fakeregfile_64x64.lef
 read_def $::env(DEF)
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.2}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
 puts "picture: $::env(PICTURE)"
