@@ -9,7 +9,7 @@ SCAN_SEED ?= 1
 FOUR_STATE_SEED ?= 1
 FOUR_STATE_OPTIONS ?=
 IR_SUPPLY_VOLTS ?= 0.70
-IR_INPUT ?= $(firstword $(wildcard build/signoff-main/ir) build/place)
+IR_INPUT ?= $(firstword $(wildcard build/signoff/vaf/ir) build/place)
 FINAL_DEF ?= build/eco/final.def
 
 .PHONY: own-checks check-scan-shift check-four-state check-ir-map check-slvt
