@@ -923,7 +923,8 @@ self-test, and ``pytest model`` runs its tests. The conversion vectors
        offsets
    * - ``+test=coalesce``
      - seven streams plus one stride-0 stream, two lanes on one new line, two
-       aligned separate streams, a line-crossing attribute on one bank
+       aligned separate streams, two lanes on one word of resident lines at
+       the full rate, a line-crossing attribute on one bank
    * - ``+test=backpressure``
      - ``shd_ready`` low for 300 cycles in a miss stream, ``req_ready``
        backpressure, out-of-order and interleaved beats, a stalled head with one
