@@ -943,7 +943,8 @@ self-test, and ``pytest model`` runs its tests. The conversion vectors
        ``hresetn`` rises
    * - ``+test=mbist``
      - MBIST pass, resident lines then MBIST then hits, a refused start with
-       traffic queued, the select sequence
+       traffic queued, ``IDLE`` low and starts refused while one vertex at a
+       time flows on resident lines, the select sequence
    * - ``+test=mbist_fault +mbist_stuck``
      - every macro flagged in ``MBIST_FAIL``
    * - ``+test=random +seed=1``, ``+seed=2``
