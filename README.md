@@ -77,12 +77,18 @@ Each of these is also a row of `signoff/pending` where the sign-off judges it.
   +15.6 ps and -7.6 ps of the mean arrival, against 30 ps.
 - **No whole run.** The final layout was judged in parts (see
   `runs/first_signoff.rst`), so `runs/signoff.csv` is not recorded yet.
-- **Mutants.** Three of 50 drawn mutants survive: a half-cycle clock shift of
-  one staging register, IDLE without its front-end terms, and INVALIDATE taken
-  inside a vertex. Each changes timing that the ports show only in cycles that
-  an AHB access can't be placed on, and no better test has been written yet.
-- **Coverage.** One arm of the release logic (`rtl/vaf_release.sv`, a later
-  piece sharing an earlier piece's bank and row) is not reached by any run.
+- **Mutants.** Two of 50 drawn mutants survive. Neither changes a port while
+  `scan_en` and `scan_mode` are low, but the sign-off proved neither
+  equivalent. The first clocks descriptor 0's stride staging register on
+  the falling edge. Only the commit reads that register, and a commit of
+  descriptor 0 is taken only while its commit is pending, which refuses every
+  write to it. The register therefore holds the same value at each commit
+  with either edge, and the two differ only while the clock gates' test
+  enable is high. The second takes INVALIDATE without the sequencer's
+  open-vertex flag. The flag is set only at an edge that also loads the
+  sequence stage, and that stage stays full for as long as the flag is set,
+  so the front is never empty while a vertex is open and the invalidation
+  waits exactly as before.
 - **Crossing.** The raw `hresetn` drives four flip-flops of the AHB slave, so
   that an address phase in the first cycle after the fabric reset is kept. The
   sign-off lists this crossing with its reason and doesn't verify it.
