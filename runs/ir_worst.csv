@@ -1,4 +1,4 @@
-# Worst static drop points, from build/signoff-rerun/ir, supply 0.700 V
+# Worst static drop points, from build/signoff/vaf/ir, supply 0.700 V
 rail,rank,x_um,y_um,drop_mv,drop_pct,node
 VDD,1,80.082,32.130,3.992,0.570,macro_clock_buffer_4
 VDD,2,58.860,0.270,3.599,0.514,FILLER_1_1089
