@@ -111,3 +111,30 @@ without taps, fill and decap.
      - 2
      - 9,140
      - ``first_signoff.rst``
+   * - final-3
+     - ECO and GDS
+     - +25.1
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 9,140
+     - ``whole_signoff.rst``
+   * - signoff-2
+     - whole sign-off of final-3, with ``--record``
+     - +33.7
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 9,140
+     - ``whole_signoff.rst``
+   * - signoff-3
+     - whole sign-off of final-3 at the final commit
+     - +33.7
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 9,140
+     - ``whole_signoff.rst``

@@ -10,24 +10,28 @@ built in the ASAP7 kit at 943 ps (1.06 GHz) with two unpack lanes
 
 ![Routed layout](runs/layout.png)
 
-**The block is not signed off.** The figures below come from the layout of
-commit 0883b5d (RTL, constraints and flow), measured by the sign-off runs
-named in the last column and recorded in `runs/`. What is still open is listed
-under [Open items](#open-items) and in `signoff/pending`.
+**The block is signed off.** The whole run signoff-3 of `signoff run
+signoff/vaf.toml` ended in SIGNOFF PASS at commit 3d1a2e3, on the layout of
+run final-3, which `make final` builds from that commit. The figures below
+come from that run unless the last column names another, and `runs/` holds the
+records. Known weaknesses that no check fails are listed under
+[Notes](#notes).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, every mode | +33.7 ps in func and mbist, +689 ps in scan_shift, TNS 0 | signoff-main, slack |
-| Hold at SS and FF, every mode | +34.9 ps at SS, +13.1 ps at FF | signoff-main, slack |
-| SLVT at most 35% of cells | 5.9% of 59,352 final cells | `make check-slvt`, final-2 |
-| Port budgets: fill 520 ps, index 330 ps, request 380 ps, shader 470 ps, AHB 1.1 ns on `hclk` | budgets set from the mean clock arrival; the sdc check passes on the placed design | CI, `signoff run --early` |
-| Static drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | 0.57% on VDD, 0.56% on VSS at peak-workload power | signoff-rerun, ir |
-| Two attributes per cycle without bank conflicts | 2.000 | bench `test=workload` |
-| Resident-line latency at most 15 cycles | 14 | bench `test=latency` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, every mode | +33.7 ps in func and mbist, +689 ps in scan_shift, TNS 0 | signoff-3, slack |
+| Hold at SS and FF, every mode | +34.9 ps at SS, +13.1 ps at FF | signoff-3, slack |
+| Port registers near the mean clock arrival | within 14.8 ps on `clk` (limit 47.2 ps), 0.6 ps on `hclk` | signoff-3, clocks |
+| SLVT at most 35% of cells | 5.9% of 59,352 final cells | `make check-slvt`, final-3 |
+| Port budgets: fill 520 ps, index 330 ps, request 380 ps, shader 470 ps, AHB 1.1 ns on `hclk` | set from the mean clock arrival in every mode | signoff-3, sdc |
+| Static drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | 0.57% on VDD, 0.56% on VSS at peak-workload power (28.9 mW at TT) | signoff-3, ir and power |
+| Two attributes per cycle without bank conflicts | 2.000 | signoff-3, bench `test=workload` |
+| Resident-line latency at most 15 cycles | 14 | signoff-3, bench `test=latency` |
 | Starting utilization 52% of the L | 51.9% (174.15 um box, 100.44 um notch, 20,240 um² L) | place-1 |
-| About 50,000 placed cells | 51,561 placed, 46,729 synthesized | final-2 |
-| MBIST passes in simulation of the final netlist | passes on the synthesized and final netlists, and flags a stuck bit in all nine macros | signoff-rerun, gatesim |
-| Balanced scan chains | 16 chains of 709 or 710 flip-flops | `make check-scan-shift` |
+| About 50,000 placed cells | 51,561 placed, 46,729 synthesized, 59,352 final | final-3 |
+| MBIST passes in simulation of the final netlist | passes on the synthesized and final netlists, and flags a stuck bit in all nine macros | signoff-3, gatesim |
+| Balanced scan chains | 16 chains of 709 or 710 flip-flops, each shifted in simulation | `make check-scan-shift`, final-3 |
+| Coverage of lines and branches at least 90% | 100% and 100% | signoff-3, coverage |
 
 ## Building
 
@@ -64,19 +68,10 @@ a 174.15 um bounding box with a 100.44 um notch and 73.71 um arms (an L of
 20,240 um²). From here an RTL change needs a reason from a report, a review
 finding or a failing test.
 
-## Open items
+## Notes
 
-Each of these is also a row of `signoff/pending` where the sign-off judges it.
+Nothing is pending in the sign-off. These limits of the evidence remain:
 
-- **Routing.** Two M4 spacing markers remain at bank 7's `rdata_out[2]` pin
-  (132.02, 0.37 um), which lies 0.024 um below the macro's own M4 VDD strap.
-  Rerouting the net in the ECO stage left them.
-- **Clock check.** The sign-off's `clocks` check has not finished on the final
-  layout. Its port audit covered 343 of about 1,030 ports in 50 minutes in the
-  first whole run. The flow's own report puts the port registers within
-  +15.6 ps and -7.6 ps of the mean arrival, against 30 ps.
-- **No whole run.** The final layout was judged in parts (see
-  `runs/first_signoff.rst`), so `runs/signoff.csv` is not recorded yet.
 - **Mutants.** Two of 50 drawn mutants survive. Neither changes a port while
   `scan_en` and `scan_mode` are low, but the sign-off proved neither
   equivalent. The first clocks descriptor 0's stride staging register on
@@ -88,12 +83,18 @@ Each of these is also a row of `signoff/pending` where the sign-off judges it.
   open-vertex flag. The flag is set only at an edge that also loads the
   sequence stage, and that stage stays full for as long as the flag is set,
   so the front is never empty while a vertex is open and the invalidation
-  waits exactly as before.
+  waits exactly as before. That invariant was proved on the sequencer alone
+  in a scratch run, which the repository does not hold.
 - **Crossing.** The raw `hresetn` drives four flip-flops of the AHB slave, so
   that an address phase in the first cycle after the fabric reset is kept. The
   sign-off lists this crossing with its reason and doesn't verify it.
+- **Request queue rows.** Synthesis warns that the request queue's row reads
+  could pass the last of its seven rows. The read pointer wraps from 6 to 0,
+  so it never reaches 7, but no assertion checks that pointer itself.
 - **Own checks.** The scan shift simulation runs without delays, and the
   four-state check runs on the RTL only.
-- **Estimates.** Timing at the register files rests on their typical-only
-  abstract, so paths that touch them are estimates.
+- **Estimates.** The register files have typical-only Liberty views, so
+  timing, power and drop at their pins are estimates, derated 10%.
+- **Run time.** A whole sign-off run takes about an hour, most of it in the
+  port audit of the `clocks` check.
 - **`LANES` = 3** is not built. Elaboration stops for any value above 2.
