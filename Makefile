@@ -133,9 +133,10 @@ build/views/vaf_SS.lib: build/eco/final.odb build/views/func_view.sdc flow/libra
 
 views: build/gds/vaf.gds build/views/vaf_SS.lib
 
-# Whole sign-off of the final layout
+# Whole sign-off of the final layout, then the own checks on its results
 signoff: final
 	signoff run signoff/vaf.toml
+	$(MAKE) own-checks IR_INPUT=build/signoff/vaf/ir
 
 # Protocol models
 model:

@@ -49,7 +49,7 @@ inputs changes.
 | `make final` | clock trees, routing, ECO, GDS and the layout picture |
 | `make views` | hand-off views: LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode |
 | `make own-checks` | scan shift, four-state simulation, drop map and SLVT share |
-| `make signoff` | the whole sign-off run on the final layout |
+| `make signoff` | the whole sign-off run on the final layout, then the own checks on its results |
 | `make model` | the Murphi models (outside CI) |
 
 ## Documents
