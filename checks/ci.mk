@@ -1,8 +1,8 @@
 # Continuous integration
 
-.PHONY: ci ci-model ci-bench ci-flow ci-placed-design ci-early ci-floorplan
+.PHONY: ci ci-model ci-bench ci-flow ci-placed-design ci-early ci-floorplan check-open-vertex
 
-ci: ci-model ci-bench ci-flow ci-placed-design equivalence-placed ci-early ci-floorplan
+ci: ci-model check-open-vertex ci-bench ci-flow ci-placed-design equivalence-placed ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 # Test the reference model
@@ -31,3 +31,12 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	python3 checks/floorplan.py build/floorplan/floorplan.def build/place/placed.def
 	python3 -m pytest -q checks/test_floorplan.py
+
+# Prove the sequencer's open-vertex invariant, and see a false claim fail
+OPEN_VERTEX_CLAIMS ?= checks/open_vertex.sv
+
+check-open-vertex:
+	@mkdir -p build/formal
+	python3 checks/open_vertex.py --rtl rtl/vaf_sequencer.sv --claims $(OPEN_VERTEX_CLAIMS) --out build/formal/open_vertex
+	python3 checks/open_vertex.py --rtl rtl/vaf_sequencer.sv --claims tests/cases/open_vertex_false.sv \
+		--out build/formal/open_vertex_false --expect-fail

@@ -957,6 +957,11 @@ The slot protocol and the coalescer and tracker pipeline are also checked in
 two Murphi models, which you run with ``make model``. They are written from this
 document, and their sizes and results are given in *Poyang-VAF model checking*.
 
+The sequencer's open-vertex invariant is proved by induction from reset with
+``make check-open-vertex``. While a vertex is open the sequence stage is
+full, so the front is never empty, and the invalidation is taken exactly when
+it would be without its open-vertex term.
+
 The synthesized netlist and the placed netlist are each proved equivalent to
 the RTL in the functional mode (``make equivalence-synth`` and
 ``make equivalence-placed``). ``scan_en`` and ``scan_mode`` are held at 0, and
@@ -1004,11 +1009,17 @@ from the record of its run in ``runs/`` once that run has been made.
      - first placement run
      - 2.08% VDD, 1.99% VSS
    * - Peak-workload power and drop per rail
-     - sign-off of the final layout (signoff-rerun)
-     - 0.57% VDD (3.99 mV), 0.56% VSS (3.92 mV)
+     - whole sign-off of the final layout (signoff-3)
+     - 28.9 mW at TT, 0.57% VDD (3.99 mV), 0.56% VSS (3.92 mV)
    * - Worst setup slack at SS per mode
-     - sign-off of the final layout (signoff-main)
+     - whole sign-off of the final layout (signoff-3)
      - +33.7 ps func and mbist, +689 ps scan_shift
+   * - Worst hold slack at FF
+     - whole sign-off of the final layout (signoff-3)
+     - +13.1 ps
+   * - Port registers from the mean clock arrival at SS
+     - whole sign-off of the final layout (signoff-3)
+     - 14.8 ps on ``clk``, 0.6 ps on ``hclk``
    * - Scan chain lengths
      - scan shift simulation of the final netlist
      - 16 chains of 709 or 710 flip-flops

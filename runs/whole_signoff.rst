@@ -106,9 +106,10 @@ answers before the next run:
    * - survivor 95, INVALIDATE without the sequencer's open-vertex flag
      - no port shows it. The flag is set only at an edge that also loads the
        sequence stage, which stays full while the flag is set, so the front is
-       never empty with a vertex open. This invariant was proved by induction
-       on the sequencer alone in a scratch run, which is not part of the
-       repository. All 12 runs pass on the mutant
+       never empty with a vertex open. ``make check-open-vertex`` proves this
+       invariant, and that ``inv_go`` equals the mutant's, by induction on the
+       sequencer from reset, and refutes a false claim. All 12 runs pass on
+       the mutant
    * - ``rtl/vaf_release.sv`` 175 and 176, two lanes on one bank and row
      - reached by a new case of ``test=coalesce`` (four pairs of descriptors
        on one word of resident lines, 2.000 attributes per cycle). With line

@@ -44,7 +44,7 @@ inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, the bench with coverage and mutants through the sign-off, the flow through placement, the placed-design checks in every mode, equivalence of the placed netlist, the early sign-off and the floorplan check |
+| `make ci` | the test command of CI: model tests, the open-vertex proof, the bench with coverage and mutants through the sign-off, the flow through placement, the placed-design checks in every mode, equivalence of the placed netlist, the early sign-off and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with the grid and scan swap, placement with scan stitching |
 | `make final` | clock trees, routing, ECO, GDS and the layout picture |
 | `make views` | hand-off views: LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode |
@@ -83,8 +83,9 @@ Nothing is pending in the sign-off. These limits of the evidence remain:
   open-vertex flag. The flag is set only at an edge that also loads the
   sequence stage, and that stage stays full for as long as the flag is set,
   so the front is never empty while a vertex is open and the invalidation
-  waits exactly as before. That invariant was proved on the sequencer alone
-  in a scratch run, which the repository does not hold.
+  waits exactly as before. `make check-open-vertex` proves that invariant,
+  and that the invalidation is taken alike with or without the term, by
+  induction on the sequencer from reset.
 - **Crossing.** The raw `hresetn` drives four flip-flops of the AHB slave, so
   that an address phase in the first cycle after the fabric reset is kept. The
   sign-off lists this crossing with its reason and doesn't verify it.
