@@ -36,9 +36,10 @@ records. Known weaknesses that no check fails are listed under
 ## Building
 
 You need the installed synthesis, place-and-route, simulation and equivalence
-tools described in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python
-3.11, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the
-machine's `signoff` command, which judges the design. Results go to `build/`,
+tools described in `tools/README.rst`, OpenROAD, KLayout, Verilator,
+SymbiYosys with Yices, Python 3.11, the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff`
+command, which judges the design. Results go to `build/`,
 which is not committed, and each stage reruns only when the content of its
 inputs changes.
 
