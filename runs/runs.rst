@@ -138,3 +138,12 @@ without taps, fill and decap.
      - 0
      - 9,140
      - ``whole_signoff.rst``
+   * - signoff-4
+     - whole sign-off of final-3 with ``--release``
+     - +33.7
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 9,140
+     - ``whole_signoff.rst``

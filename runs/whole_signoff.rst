@@ -138,6 +138,16 @@ Not applicable were ``frozen`` (nothing is frozen), ``antenna`` (the kit has
 no antenna rules), ``levels`` (no hardened block) and ``faults`` (no planted
 fault is listed).
 
+signoff-4
+---------
+
+A third whole run, ``signoff run signoff/vaf.toml --release`` at commit
+d7b4fb5 on the same layout, applied the release bars and took 62 minutes
+while CI ran beside it. It gave the same figures and the same verdict::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaf: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Not covered by these runs: the hand-off views of ``make views``, which the
 sign-off does not read, and the drc deck outside the 65 of 324 windows that
 it drew.

@@ -12,7 +12,8 @@ built in the ASAP7 kit at 943 ps (1.06 GHz) with two unpack lanes
 
 **The block is signed off.** The whole run signoff-3 of `signoff run
 signoff/vaf.toml` ended in SIGNOFF PASS at commit 3d1a2e3, on the layout of
-run final-3, which `make final` builds from that commit. The figures below
+run final-3, which `make final` builds from that commit, and the release run
+signoff-4 (`--release`) passed on the same layout. The figures below
 come from that run unless the last column names another, and `runs/` holds the
 records. Known weaknesses that no check fails are listed under
 [Notes](#notes).
