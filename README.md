@@ -14,7 +14,7 @@ built in the ASAP7 kit at 943 ps (1.06 GHz) with two unpack lanes
 signoff/vaf.toml` ended in SIGNOFF PASS at commit 3d1a2e3, on the layout of
 run final-3, which `make final` builds from that commit, and the release run
 signoff-4 (`--release`) passed on the same layout. The figures below
-come from that run unless the last column names another, and `runs/` holds the
+come from signoff-3 unless the last column names another, and `runs/` holds the
 records. Known weaknesses that no check fails are listed under
 [Notes](#notes).
 
