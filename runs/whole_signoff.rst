@@ -148,6 +148,14 @@ while CI ran beside it. It gave the same figures and the same verdict::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS vaf: 30 passed; not applicable: frozen, antenna, levels, faults
 
+Pictures
+--------
+
+``layout.png`` is drawn from the DEF of final-3 by ``make runs/layout.png``.
+``ir_VDD.png``, ``ir_VSS.png`` and ``ir_worst.csv`` are drawn by ``make
+check-ir-map`` from the drop solution of signoff-2. The worst points lie at
+the mouths of the bank channels, between the bump columns, as before.
+
 Not covered by these runs: the hand-off views of ``make views``, which the
 sign-off does not read, and the drc deck outside the 65 of 324 windows that
 it drew.
