@@ -1,8 +1,9 @@
 # Continuous integration
 
-.PHONY: ci ci-model ci-bench ci-flow ci-placed-design ci-early ci-floorplan check-open-vertex
+.PHONY: ci ci-model ci-bench ci-flow ci-placed-design ci-early ci-floorplan check-formal check-open-vertex \
+	check-request-rows check-stride-edge
 
-ci: ci-model check-open-vertex ci-bench ci-flow ci-placed-design equivalence-placed ci-early ci-floorplan
+ci: ci-model check-formal ci-bench ci-flow ci-placed-design equivalence-placed ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 # Test the reference model
@@ -32,11 +33,35 @@ ci-floorplan: ci-flow
 	python3 checks/floorplan.py build/floorplan/floorplan.def build/place/placed.def
 	python3 -m pytest -q checks/test_floorplan.py
 
+# Run the formal proofs
+check-formal: check-open-vertex check-request-rows check-stride-edge
+
 # Prove the sequencer's open-vertex invariant, and see a false claim fail
 OPEN_VERTEX_CLAIMS ?= checks/open_vertex.sv
 
 check-open-vertex:
 	@mkdir -p build/formal
-	python3 checks/open_vertex.py --rtl rtl/vaf_sequencer.sv --claims $(OPEN_VERTEX_CLAIMS) --out build/formal/open_vertex
-	python3 checks/open_vertex.py --rtl rtl/vaf_sequencer.sv --claims tests/cases/open_vertex_false.sv \
-		--out build/formal/open_vertex_false --expect-fail
+	python3 checks/prove_claims.py --top vaf_sequencer --rtl rtl/vaf_sequencer.sv --claims $(OPEN_VERTEX_CLAIMS) \
+		--out build/formal/open_vertex
+	python3 checks/prove_claims.py --top vaf_sequencer --rtl rtl/vaf_sequencer.sv \
+		--claims tests/cases/open_vertex_false.sv --out build/formal/open_vertex_false --expect-fail
+
+# Prove the request queue's row pointers, and see a false claim fail
+REQUEST_ROWS_CLAIMS ?= checks/request_rows.sv
+
+check-request-rows:
+	@mkdir -p build/formal
+	python3 checks/prove_claims.py --top vaf_request_queue --rtl rtl/vaf_request_queue.sv \
+		--claims $(REQUEST_ROWS_CLAIMS) --out build/formal/request_rows
+	python3 checks/prove_claims.py --top vaf_request_queue --rtl rtl/vaf_request_queue.sv \
+		--claims tests/cases/request_rows_false.sv --out build/formal/request_rows_false --expect-fail
+
+# Prove descriptor 0's stride staging equal on either clock edge, and see the commit register differ
+STRIDE_EDGE_GATE ?= u_stride_gate
+
+check-stride-edge:
+	@mkdir -p build/formal
+	python3 checks/gate_edge_proof.py --rtl rtl --cell-model sim/icg_model.v --miter checks/regfile_edge_miter.v \
+		--gate $(STRIDE_EDGE_GATE) --out build/formal/stride_edge
+	python3 checks/gate_edge_proof.py --rtl rtl --cell-model sim/icg_model.v --miter checks/regfile_edge_miter.v \
+		--gate u_commit_gate --out build/formal/commit_edge --expect-fail

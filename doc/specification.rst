@@ -957,18 +957,37 @@ The slot protocol and the coalescer and tracker pipeline are also checked in
 two Murphi models, which you run with ``make model``. They are written from this
 document, and their sizes and results are given in *Poyang-VAF model checking*.
 
-The sequencer's open-vertex invariant is proved by induction from reset with
-``make check-open-vertex``. While a vertex is open the sequence stage is
-full, so the front is never empty, and the invalidation is taken exactly when
-it would be without its open-vertex term.
+Three formal proofs run in CI with ``make check-formal``. Each is also run on
+a false claim or a changed design, which it must refute.
+
+- The sequencer's open-vertex invariant is proved by induction from reset
+  (``make check-open-vertex``). While a vertex is open the sequence stage is
+  full, so the front is never empty, and the invalidation is taken exactly
+  when it would be without its open-vertex term.
+- The request queue's row pointers are proved by induction from reset
+  (``make check-request-rows``). The read row, the write row and the row
+  being read stay on rows 0 to 6, the stored and staged requests never
+  exceed the seven rows, and a stored row always has a head in front of it.
+  The proof assumes that no more requests arrive than ``request_room``
+  allows, which the queue's own assertion checks in every bench run.
+- The register file is compared with a copy in which descriptor 0's stride
+  gate is clocked on the inverted clock (``make check-stride-edge``). With
+  the clock gates' test enable low, every output of the copy equals the
+  register file's at every step. Both copies start with every flip-flop and
+  latch at 0, inputs from the core clock change only at its rising edges and
+  inputs from the fabric clock at any step. The proof merges equal registers
+  of the two copies first and then searches the rest for an invariant. With
+  the commit gate's clock inverted instead, the same miter finds a
+  difference at the ports.
 
 The synthesized netlist and the placed netlist are each proved equivalent to
 the RTL in the functional mode (``make equivalence-synth`` and
 ``make equivalence-placed``). ``scan_en`` and ``scan_mode`` are held at 0, and
 ``scan_out`` is removed from both sides, because the chains exist only in the
-netlist. Registers are paired by the proof, not by name. The request queue
-reads its row fields past the last row, so the reference holds X there, and
-every X of the reference is taken as a don't-care that the netlist may give any
+netlist. Registers are paired by the proof, not by name. The request queue's
+row read has a three-bit index for seven rows, so the reference holds X for
+the eighth value, which ``make check-request-rows`` proves is never reached.
+Every X of the reference is taken as a don't-care that the netlist may give any
 value for. This holds for every X of the reference, not only for those reads.
 The proof says nothing about scan mode, about the behaviour of the clock-domain
 crossings or about glitches.

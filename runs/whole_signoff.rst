@@ -102,7 +102,9 @@ answers before the next run:
      - no port shows it while ``scan_en`` and ``scan_mode`` are low. Only the
        commit reads the register, and while descriptor 0's commit is pending
        every write to it is refused, so both edges capture the same value
-       before any commit. All 12 runs pass on the mutant
+       before any commit. All 12 runs pass on the mutant. Since then
+       ``make check-stride-edge`` proves the mutant's outputs equal to the
+       design's (see *Formal proofs* in ``runs/``)
    * - survivor 95, INVALIDATE without the sequencer's open-vertex flag
      - no port shows it. The flag is set only at an edge that also loads the
        sequence stage, which stays full while the flag is set, so the front is

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Open-vertex proof of the sequencer"""
+"""Induction proof of claims bound into one module"""
 
 import argparse
 import pathlib
@@ -15,8 +15,8 @@ depth 4
 smtbmc yices
 
 [script]
-read_slang --top vaf_sequencer {rtl} {claims}
-prep -top vaf_sequencer
+read_slang --top {top} {rtl} {claims}
+prep -top {top}
 
 [files]
 {rtl_path}
@@ -26,6 +26,7 @@ prep -top vaf_sequencer
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--claims", required=True)
     parser.add_argument("--out", required=True)
@@ -40,15 +41,15 @@ def main():
     if out.exists():
         shutil.rmtree(out)
     script = out.with_suffix(".sby")
-    script.write_text(SCRIPT.format(rtl=rtl.name, claims=claims.name, rtl_path=rtl, claims_path=claims))
-    print(f"open vertex: proving {claims.name} on {rtl.name} by induction", flush=True)
+    script.write_text(SCRIPT.format(top=args.top, rtl=rtl.name, claims=claims.name, rtl_path=rtl, claims_path=claims))
+    print(f"claims: proving {claims.name} on {args.top} by induction", flush=True)
 
     # Run the proof and read its verdict
     try:
         result = subprocess.run(["sby", "-f", "-d", out.name, str(script)], cwd=out.parent, capture_output=True,
                                 text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
-        print(f"open vertex: FAIL, no answer within {args.timeout} s")
+        print(f"claims: FAIL, no answer within {args.timeout} s")
         return 1
     log = result.stdout + result.stderr
     (out.parent / (out.name + ".log")).write_text(log)
@@ -56,19 +57,19 @@ def main():
     failed = "DONE (FAIL" in log and "failed assertion" in log
     for line in log.splitlines():
         if "failed assertion" in line or "summary: successful" in line:
-            print("open vertex: " + line.split("] ", 1)[-1])
+            print("claims: " + line.split("] ", 1)[-1])
 
     # Judge the verdict against the expectation
     if args.expect_fail:
         if failed:
-            print("open vertex: PASS, the false claim fails as expected")
+            print("claims: PASS, the false claim fails as expected")
             return 0
-        print("open vertex: FAIL, the false claim was not refuted")
+        print("claims: FAIL, the false claim was not refuted")
         return 1
     if proved:
-        print("open vertex: PASS, the claims hold in every reachable state")
+        print("claims: PASS, the claims hold in every reachable state")
         return 0
-    print("open vertex: FAIL, the proof did not finish with a pass")
+    print("claims: FAIL, the proof did not finish with a pass")
     return 1
 
 

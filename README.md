@@ -38,7 +38,7 @@ records. Known weaknesses that no check fails are listed under
 
 You need the installed synthesis, place-and-route, simulation and equivalence
 tools described in `tools/README.rst`, OpenROAD, KLayout, Verilator,
-SymbiYosys with Yices, Python 3.11, the ASAP7 platform of
+SymbiYosys with Yices and the Yosys and ABC that it runs, Python 3.11, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff`
 command, which judges the design. Results go to `build/`,
 which is not committed, and each stage reruns only when the content of its
@@ -46,10 +46,11 @@ inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, the open-vertex proof, the bench with coverage and mutants through the sign-off, the flow through placement, the placed-design checks in every mode, equivalence of the placed netlist, the early sign-off and the floorplan check |
+| `make ci` | the test command of CI: model tests, the formal proofs, the bench with coverage and mutants through the sign-off, the flow through placement, the placed-design checks in every mode, equivalence of the placed netlist, the early sign-off and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with the grid and scan swap, placement with scan stitching |
 | `make final` | clock trees, routing, ECO, GDS and the layout picture |
 | `make views` | hand-off views: LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode |
+| `make check-formal` | the open-vertex, request-row and stride-edge proofs, each with a case that must fail |
 | `make own-checks` | scan shift, four-state simulation, drop map and SLVT share |
 | `make signoff` | the whole sign-off run on the final layout, then the own checks on its results |
 | `make model` | the Murphi models (outside CI) |
@@ -74,26 +75,24 @@ finding or a failing test.
 
 Nothing is pending in the sign-off. These limits of the evidence remain:
 
-- **Mutants.** Two of 50 drawn mutants survive. Neither changes a port while
-  `scan_en` and `scan_mode` are low, but the sign-off proved neither
-  equivalent. The first clocks descriptor 0's stride staging register on
-  the falling edge. Only the commit reads that register, and a commit of
-  descriptor 0 is taken only while its commit is pending, which refuses every
-  write to it. The register therefore holds the same value at each commit
-  with either edge, and the two differ only while the clock gates' test
-  enable is high. The second takes INVALIDATE without the sequencer's
-  open-vertex flag. The flag is set only at an edge that also loads the
-  sequence stage, and that stage stays full for as long as the flag is set,
-  so the front is never empty while a vertex is open and the invalidation
-  waits exactly as before. `make check-open-vertex` proves that invariant,
-  and that the invalidation is taken alike with or without the term, by
-  induction on the sequencer from reset.
+- **Mutants.** Two of 50 drawn mutants survive the sign-off's draw. Neither
+  changes a port while `scan_en` and `scan_mode` are low. The first clocks
+  descriptor 0's stride staging register on the falling edge. `make
+  check-stride-edge` builds that copy of the register file and proves every
+  output equal to the original's at every step, from a common all-zero start
+  with the clock gates' test enable low. The second takes INVALIDATE without
+  the sequencer's open-vertex flag. `make check-open-vertex` proves that the
+  sequence stage stays full while the flag is set, and that the invalidation
+  is taken alike with or without the term, by induction on the sequencer from
+  reset. The sign-off still counts both as survivors.
 - **Crossing.** The raw `hresetn` drives four flip-flops of the AHB slave, so
   that an address phase in the first cycle after the fabric reset is kept. The
   sign-off lists this crossing with its reason and doesn't verify it.
 - **Request queue rows.** Synthesis warns that the request queue's row reads
-  could pass the last of its seven rows. The read pointer wraps from 6 to 0,
-  so it never reaches 7, but no assertion checks that pointer itself.
+  could pass the last of its seven rows. `make check-request-rows` proves by
+  induction that the row pointers stay on rows 0 to 6, assuming that no more
+  requests arrive than the queue's room allows. That assumption is checked by
+  an assertion in bench runs only.
 - **Own checks.** The scan shift simulation runs without delays, and the
   four-state check runs on the RTL only.
 - **Estimates.** The register files have typical-only Liberty views, so
