@@ -48,6 +48,9 @@ module four_state_tb;
   logic ahb_hresp;
   logic [15:0] scan_out;
 
+  // Leave scan_out unchecked on a netlist
+  // There it is the last flip-flop of each chain, which has no reset, so it stays unknown until data reaches it.
+  bit scan_out_free = $test$plusargs("netlist");
   bit core_checking = 1'b0;
   bit fabric_checking = 1'b0;
   int core_edges = 0;
@@ -120,7 +123,7 @@ module four_state_tb;
       if ($isunknown(shd_valid)) unknown("clk", core_edges, "shd_valid", $sformatf("%h", shd_valid));
       if ($isunknown(shd_last)) unknown("clk", core_edges, "shd_last", $sformatf("%h", shd_last));
       if ($isunknown(shd_lane_valid)) unknown("clk", core_edges, "shd_lane_valid", $sformatf("%h", shd_lane_valid));
-      if ($isunknown(scan_out)) unknown("clk", core_edges, "scan_out", $sformatf("%h", scan_out));
+      if (!scan_out_free && $isunknown(scan_out)) unknown("clk", core_edges, "scan_out", $sformatf("%h", scan_out));
       if (req_valid === 1'b1 && $isunknown({req_line, req_slot})) begin
         unknown("clk", core_edges, "req_line, req_slot", $sformatf("%h", {req_line, req_slot}));
       end
@@ -258,6 +261,7 @@ module four_state_tb;
 
     // Hold both resets, then check from the edge at which they have acted
     $display("four state: resets asserted");
+    if (scan_out_free) $display("four state: netlist run, scan_out not checked");
     repeat (SETTLE_EDGES) @(posedge clk);
     core_checking = 1'b1;
     repeat (SETTLE_EDGES) @(posedge hclk);
