@@ -8,13 +8,14 @@ SCAN_CHAINS ?= build/place/scan_chains.txt
 SCAN_SEED ?= 1
 FOUR_STATE_SEED ?= 1
 FOUR_STATE_OPTIONS ?=
+FOUR_STATE_NETLIST_OPTIONS ?= +netlist
 IR_SUPPLY_VOLTS ?= 0.70
 IR_INPUT ?= $(firstword $(wildcard build/signoff/vaf/ir) build/place)
 FINAL_DEF ?= build/eco/final.def
 
-.PHONY: own-checks check-scan-shift check-four-state check-ir-map check-slvt
+.PHONY: own-checks check-scan-shift check-four-state check-four-state-netlist check-ir-map check-slvt
 
-own-checks: check-scan-shift check-four-state check-ir-map check-slvt
+own-checks: check-scan-shift check-four-state check-four-state-netlist check-ir-map check-slvt
 	@echo "own checks: every check passed"
 
 # Shift through every chain of the final netlist with the kit's cell models, timing off
@@ -36,6 +37,16 @@ check-four-state:
 		checks/four_state_tb.sv --top four_state_tb --seed $(FOUR_STATE_SEED) --threads 2 \
 		2>&1 | tee build/four_state/four_state.log
 	grep -q "^four state: PASS" build/four_state/four_state.log
+
+# Run the same bench on the final netlist with the kit's cell models, from X and timing off
+check-four-state-netlist:
+	@mkdir -p build/four_state_netlist
+	python3 checks/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--kit $(KIT_CELL_MODELS) --bench checks/four_state_tb.sv --out build/four_state_netlist \
+		sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
+	$(POPPY) sim -f build/four_state_netlist/files.f --top four_state_tb -nospecify --seed $(FOUR_STATE_SEED) \
+		--threads 2 $(FOUR_STATE_NETLIST_OPTIONS) 2>&1 | tee build/four_state_netlist/four_state.log
+	grep -q "^four state: PASS" build/four_state_netlist/four_state.log
 
 # Draw each rail's drop over the outline with the bumps
 check-ir-map:
