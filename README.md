@@ -51,7 +51,7 @@ inputs changes.
 | `make final` | clock trees, routing, ECO, GDS and the layout picture |
 | `make views` | hand-off views: LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode |
 | `make check-formal` | the open-vertex, request-row and stride-edge proofs, each with a case that must fail |
-| `make own-checks` | scan shift, four-state simulation, drop map and SLVT share |
+| `make own-checks` | scan shift, four-state simulation of the RTL and the final netlist, drop map and SLVT share |
 | `make signoff` | the whole sign-off run on the final layout, then the own checks on its results |
 | `make model` | the Murphi models (outside CI) |
 
@@ -93,8 +93,10 @@ Nothing is pending in the sign-off. These limits of the evidence remain:
   induction that the row pointers stay on rows 0 to 6, assuming that no more
   requests arrive than the queue's room allows. That assumption is checked by
   an assertion in bench runs only.
-- **Own checks.** The scan shift simulation runs without delays, and the
-  four-state check runs on the RTL only.
+- **Own checks.** The scan shift simulation and the four-state run of the
+  final netlist are without delays. The netlist run leaves `scan_out`
+  unchecked, since there it is the last flip-flop of each chain, which has no
+  reset.
 - **Estimates.** The register files have typical-only Liberty views, so
   timing, power and drop at their pins are estimates, derated 10%.
 - **Run time.** A whole sign-off run takes about an hour, most of it in the
