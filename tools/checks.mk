@@ -9,13 +9,15 @@ SCAN_SEED ?= 1
 FOUR_STATE_SEED ?= 1
 FOUR_STATE_OPTIONS ?=
 FOUR_STATE_NETLIST_OPTIONS ?= +netlist
+HRESETN_MIN_DELAY ?= 0
 IR_SUPPLY_VOLTS ?= 0.70
 IR_INPUT ?= $(firstword $(wildcard build/signoff/vaf/ir) build/place)
 FINAL_DEF ?= build/eco/final.def
 
-.PHONY: own-checks check-scan-shift check-four-state check-four-state-netlist check-ir-map check-slvt
+.PHONY: own-checks check-scan-shift check-four-state check-four-state-netlist check-reset-release check-ir-map \
+	check-slvt
 
-own-checks: check-scan-shift check-four-state check-four-state-netlist check-ir-map check-slvt
+own-checks: check-scan-shift check-four-state check-four-state-netlist check-reset-release check-ir-map check-slvt
 	@echo "own checks: every check passed"
 
 # Shift through every chain of the final netlist with the kit's cell models, timing off
@@ -47,6 +49,15 @@ check-four-state-netlist:
 	$(POPPY) sim -f build/four_state_netlist/files.f --top four_state_tb -nospecify --seed $(FOUR_STATE_SEED) \
 		--threads 2 $(FOUR_STATE_NETLIST_OPTIONS) 2>&1 | tee build/four_state_netlist/four_state.log
 	grep -q "^four state: PASS" build/four_state_netlist/four_state.log
+
+# Time the fabric reset's release at the raw-reset registers at both corners
+check-reset-release:
+	@mkdir -p build/reset_release
+	for corner in SS FF; do \
+		CORNER=$$corner ECO_DIR=build/eco HRESETN_MIN_DELAY=$(HRESETN_MIN_DELAY) $(LAYOUT) flow/reset_release.tcl \
+			2>&1 | tee build/reset_release/$$corner.log; \
+		grep -q "^reset release: PASS" build/reset_release/$$corner.log || exit 1; \
+	done
 
 # Draw each rail's drop over the outline with the bumps
 check-ir-map:
