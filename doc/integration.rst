@@ -84,7 +84,13 @@ Clocks and resets
 ``clk`` (943 ps) and ``hclk`` (2.5 ns) are asynchronous, and neither needs a
 phase relation to the other. In scan shift both run at 10 ns. ``rst_n`` may be
 asserted and released asynchronously, because it is synchronized inside.
-``hresetn`` must be released synchronously to ``hclk``, as AMBA requires.
+``hresetn`` must be released synchronously to ``hclk``, as AMBA requires, and
+within the AHB input window: 0 to 1.1 ns after the ``hclk`` edge, counted from
+the mean clock arrival at the block's registers as the other AHB budgets are.
+Four registers of the AHB slave take the raw reset. Their timing is checked
+by ``make check-reset-release``, and the timing models carry setup arcs for
+``hresetn`` but no hold arcs, so hold at the top is met only by keeping the
+release inside that window.
 
 Every flip-flop has a synchronous reset, so both clocks must run while either
 reset is asserted. Hold ``rst_n`` low for at least 10 ns (four ``hclk``

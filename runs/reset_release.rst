@@ -1,0 +1,45 @@
+=====================
+Fabric reset release
+=====================
+
+The raw ``hresetn`` drives four registers of the AHB slave
+(``ahb_hreadyout``, ``ahb_hresp``, ``pending`` and ``reset_seen``). The
+block's constraints bound every reset port to one core period for setup and
+cut its hold, and the sign-off lists this crossing with a reason only. The
+bus releases ``hresetn`` on an ``hclk`` edge, so the release was timed as an
+AHB input on the final layout of final-3, with the parasitics extracted in
+the session, 5% OCV and the functional mode's constraints.
+
+``make check-reset-release`` at 0 to 1,100 ps after the mean ``hclk``
+arrival::
+
+    reset release: u_ahb_slave.ahb_hreadyout$_SDFFE_PP1P_/D at FF, setup +1245.6 ps, hold +10.5 ps
+    reset release: u_ahb_slave.ahb_hresp$_SDFFE_PP0P_/D at FF, setup +1251.2 ps, hold +11.4 ps
+    reset release: u_ahb_slave.pending$_SDFFE_PP0P_/D at FF, setup +1255.7 ps, hold +9.4 ps
+    reset release: u_ahb_slave.reset_seen$_DFFE_PP_/D at FF, setup +1259.8 ps, hold +9.0 ps
+    reset release: PASS at FF, hresetn from 0 to 1100 ps after the mean hclk arrival
+
+.. list-table:: Least slack over the four registers
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - +1,161.4 ps
+     - +27.7 ps
+   * - FF
+     - +1,245.6 ps
+     - +9.0 ps
+
+With the release allowed 20 ps before the edge (``HRESETN_MIN_DELAY=-20``)
+every register misses hold at FF (-8.6 to -11.0 ps) and the check fails.
+
+In an earlier session with the sign-off's FF parasitics, the fabric reset
+synchronizer's first stage showed -0.7 ps of hold against the same window.
+That register is a synchronizer stage and may resolve either way, so it is
+not part of the check.
+
+Not covered: the timing models still have no hold arc for ``hresetn``, and
+the release window is a rule of the integration notes that no check at the
+top enforces.

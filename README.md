@@ -51,7 +51,7 @@ inputs changes.
 | `make final` | clock trees, routing, ECO, GDS and the layout picture |
 | `make views` | hand-off views: LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode |
 | `make check-formal` | the open-vertex, request-row and stride-edge proofs, each with a case that must fail |
-| `make own-checks` | scan shift, four-state simulation of the RTL and the final netlist, drop map and SLVT share |
+| `make own-checks` | scan shift, four-state simulation of the RTL and the final netlist, reset release timing, drop map and SLVT share |
 | `make signoff` | the whole sign-off run on the final layout, then the own checks on its results |
 | `make model` | the Murphi models (outside CI) |
 
@@ -87,7 +87,11 @@ Nothing is pending in the sign-off. These limits of the evidence remain:
   reset. The sign-off still counts both as survivors.
 - **Crossing.** The raw `hresetn` drives four flip-flops of the AHB slave, so
   that an address phase in the first cycle after the fabric reset is kept. The
-  sign-off lists this crossing with its reason and doesn't verify it.
+  sign-off lists this crossing with its reason and doesn't verify it. `make
+  check-reset-release` times the release at those flip-flops as an AHB input
+  (0 to 1.1 ns after the mean `hclk` arrival): the least margin is +9.0 ps of
+  hold at FF. The hand-off Liberty has setup arcs for `hresetn` but no hold
+  arcs, so the integrator must keep to that window.
 - **Request queue rows.** Synthesis warns that the request queue's row reads
   could pass the last of its seven rows. `make check-request-rows` proves by
   induction that the row pointers stay on rows 0 to 6, assuming that no more
