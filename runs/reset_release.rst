@@ -35,8 +35,8 @@ arrival::
 With the release allowed 20 ps before the edge (``HRESETN_MIN_DELAY=-20``)
 every register misses hold at FF (-8.6 to -11.0 ps) and the check fails.
 
-In an earlier session with the sign-off's FF parasitics, the fabric reset
-synchronizer's first stage showed -0.7 ps of hold against the same window.
+A first run of the same analysis, with the sign-off's FF parasitics, also
+reported the fabric reset synchronizer's first stage at -0.7 ps of hold.
 That register is a synchronizer stage and may resolve either way, so it is
 not part of the check.
 
