@@ -150,6 +150,34 @@ while CI ran beside it. It gave the same figures and the same verdict::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS vaf: 30 passed; not applicable: frozen, antenna, levels, faults
 
+signoff-5
+---------
+
+A fourth whole run, ``make signoff`` at commit f33c4c1 with sign-off version
+1.6d, found every stage of the layout current and ran the sign-off and then
+the own checks. Only checks and documents changed after that commit, so the
+layout is that of final-3. The sign-off took 60 minutes while CI ran beside it
+for 15 of them, and every figure in its report equals signoff-3's::
+
+    PASS  slack        54 of 54 items passed, 527 s
+    PASS  gatesim      24 of 24 items passed, 1182 s
+    PASS  clocks       24 of 24 items passed, 3594 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks that followed ran from the files of commit 8cc22d5, which
+adds the four-state run of the netlist and the reset release timing::
+
+    scan shift: PASS, all 16 chains
+    four state: PASS
+    four state: netlist run, scan_out not checked
+    four state: PASS
+    reset release: PASS at SS, hresetn from 0 to 1100 ps after the mean hclk arrival
+    reset release: PASS at FF, hresetn from 0 to 1100 ps after the mean hclk arrival
+    ir map: VDD 132667 points, 180 bumps, worst drop 3.99 mV (0.57% of 0.70 V), picture build/ir/ir_VDD.png
+    slvt share: PASS, 5.88% SLVT, limit 35%
+    own checks: every check passed
+
 Pictures
 --------
 

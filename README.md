@@ -12,10 +12,11 @@ built in the ASAP7 kit at 943 ps (1.06 GHz) with two unpack lanes
 
 **The block is signed off.** The whole run signoff-3 of `signoff run
 signoff/vaf.toml` ended in SIGNOFF PASS at commit 3d1a2e3, on the layout of
-run final-3, which `make final` builds from that commit, and the release run
-signoff-4 (`--release`) passed on the same layout. The figures below
-come from signoff-3 unless the last column names another, and `runs/` holds the
-records. Known weaknesses that no check fails are listed under
+run final-3, which `make final` builds from that commit. The release run
+signoff-4 (`--release`) passed on the same layout, and `make signoff` at
+commit f33c4c1 (signoff-5, sign-off version 1.6d) passed again with the same
+figures and the own checks. The figures below come from signoff-3 unless the
+last column names another, and `runs/` holds the records. Known weaknesses that no check fails are listed under
 [Notes](#notes).
 
 | Target (specification) | Measured | Run |
