@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture cts route eco gds final views signoff model clean FORCE
+.PHONY: all synth floorplan place picture cts route eco gds final views check-views signoff model clean FORCE
 .DELETE_ON_ERROR:
 all: final
 
@@ -131,7 +131,17 @@ build/views/vaf_SS.lib: build/eco/final.odb build/views/func_view.sdc flow/libra
 	mkdir -p build/views/sdc
 	cp constraints/*.sdc build/views/sdc/
 
-views: build/gds/vaf.gds build/views/vaf_SS.lib
+views: build/gds/vaf.gds build/views/vaf_SS.lib check-views
+
+# Check the views' pins and arcs, and see a slow view passed off as the fast one fail
+VIEW_ARGUMENTS := --lef build/views/vaf.lef --view TT build/views/vaf_TT.lib --view SS build/views/vaf_SS.lib
+
+check-views: build/views/vaf_SS.lib
+	python3 checks/views.py $(VIEW_ARGUMENTS) --view FF build/views/vaf_FF.lib
+	sed 's/^library (vaf_SS)/library (vaf_FF)/' build/views/vaf_SS.lib > build/views/slow_as_fast.lib
+	python3 checks/views.py $(VIEW_ARGUMENTS) --view FF build/views/slow_as_fast.lib > build/views/slow_as_fast.log || true
+	grep -q "not in the corners' order" build/views/slow_as_fast.log
+	@echo "views: the slow view passed off as the fast one fails, as it must"
 
 # Whole sign-off of the final layout, then the own checks on its results
 signoff: final

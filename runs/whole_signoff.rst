@@ -188,4 +188,8 @@ the mouths of the bank channels, between the bump columns, as before.
 
 Not covered by these runs: the hand-off views of ``make views``, which the
 sign-off does not read, and the drc deck outside the 65 of 324 windows that
-it drew.
+it drew. The views are checked by ``make check-views`` instead. On the views
+of final-3 it found the abstract's 1,029 signal pins in every Liberty, setup
+and hold arcs on all 622 interface inputs, clock-to-output on all 368
+interface outputs in the order FF < TT < SS, and ``clk`` insertion of 109.6,
+147.4 and 213.4 ps. An SS view renamed as the FF one fails it on 370 arcs.

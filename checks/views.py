@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Hand-off timing views"""
+
+import argparse
+import re
+import sys
+
+CORNERS = ("FF", "TT", "SS")
+INTERFACE = re.compile(r"^(idx|req|fill|shd|ahb)_")
+UNREAD_INPUTS = {"ahb_htrans[0]"}
+PIN = re.compile(r'^    pin\("([^"]+)"\) \{\n(.*?)\n    \}', re.S | re.M)
+LEF_PIN = re.compile(r"^\s*PIN (\S+)", re.M)
+
+
+def fail(message):
+    print(f"views: FAIL, {message}", flush=True)
+    sys.exit(1)
+
+
+def first_value(body, timing_type, table):
+    for arc in re.split(r"\n      timing\(\) \{", body)[1:]:
+        if f"timing_type : {timing_type};" not in arc:
+            continue
+        found = re.search(table + r"\(\w+\) \{\s*values\(\"([-0-9.eE]+)", arc)
+        if found:
+            return float(found.group(1))
+    return None
+
+
+def read_view(path, corner):
+    print(f"views: reading {path}", flush=True)
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not re.search(r"^library \(vaf_" + corner + r"\) \{", text, re.M):
+        fail(f"{path} does not name the library vaf_{corner}")
+    pins = {}
+    for name, body in PIN.findall(text):
+        direction = re.search(r"direction : (\w+);", body)
+        if not direction:
+            fail(f"{path}: pin {name} has no direction")
+        pins[name] = (direction.group(1), body)
+    if not pins:
+        fail(f"no pins read from {path}")
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--view", nargs=2, action="append", metavar=("CORNER", "LIBERTY"), required=True)
+    arguments = parser.parse_args()
+
+    # Read the abstract's pins and each corner's view
+    lef_pins = {name for name in LEF_PIN.findall(open(arguments.lef).read()) if name not in ("VDD", "VSS")}
+    print(f"views: {len(lef_pins)} signal pins in {arguments.lef}", flush=True)
+    given = dict(arguments.view)
+    if sorted(given) != sorted(CORNERS):
+        fail(f"views given for {sorted(given)}, expected {list(CORNERS)}")
+    views = {corner: read_view(given[corner], corner) for corner in CORNERS}
+
+    # Match the pins of every view to the abstract
+    for corner, pins in views.items():
+        if set(pins) != lef_pins:
+            missing = sorted(lef_pins - set(pins))[:5]
+            extra = sorted(set(pins) - lef_pins)[:5]
+            fail(f"{corner} pins differ from the abstract (missing {missing}, extra {extra})")
+    print(f"views: every view has the abstract's {len(lef_pins)} pins", flush=True)
+
+    # Require the interface arcs at every corner
+    problems = []
+    outputs = 0
+    inputs = 0
+    for name, (direction, _) in sorted(views["SS"].items()):
+        if not INTERFACE.match(name) or name in UNREAD_INPUTS:
+            continue
+        if direction == "output":
+            outputs += 1
+            delays = [first_value(views[corner][name][1], "rising_edge", "cell_rise") for corner in CORNERS]
+            if None in delays:
+                problems.append(f"{name}: no clock-to-output arc at {CORNERS[delays.index(None)]}")
+            elif not delays[0] < delays[1] < delays[2]:
+                problems.append(f"{name}: clock-to-output FF {delays[0]}, TT {delays[1]}, SS {delays[2]} ps "
+                                "not in the corners' order")
+        elif direction == "input":
+            inputs += 1
+            for corner in CORNERS:
+                body = views[corner][name][1]
+                for kind in ("setup_rising", "hold_rising"):
+                    if f"timing_type : {kind};" not in body:
+                        problems.append(f"{name}: no {kind} arc at {corner}")
+
+    # Order the clock insertion delays by corner
+    for clock in ("clk", "hclk"):
+        latencies = [first_value(views[corner][clock][1], "max_clock_tree_path", "cell_rise") for corner in CORNERS]
+        if None in latencies:
+            problems.append(f"{clock}: no clock tree path at {CORNERS[latencies.index(None)]}")
+        elif not latencies[0] < latencies[1] < latencies[2]:
+            problems.append(f"{clock}: insertion FF {latencies[0]}, TT {latencies[1]}, SS {latencies[2]} ps "
+                            "not in the corners' order")
+        else:
+            print(f"views: {clock} insertion FF {latencies[0]}, TT {latencies[1]}, SS {latencies[2]} ps", flush=True)
+
+    for problem in problems[:20]:
+        print(f"views: {problem}", flush=True)
+    if problems:
+        fail(f"{len(problems)} problems in {inputs} inputs and {outputs} outputs")
+    print(f"views: PASS, {inputs} inputs with setup and hold arcs and {outputs} outputs with clock-to-output "
+          "ordered FF < TT < SS", flush=True)
+
+
+if __name__ == "__main__":
+    main()

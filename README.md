@@ -50,7 +50,7 @@ inputs changes.
 | `make ci` | the test command of CI: model tests, the formal proofs, the bench with coverage and mutants through the sign-off, the flow through placement, the placed-design checks in every mode, equivalence of the placed netlist, the early sign-off and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with the grid and scan swap, placement with scan stitching |
 | `make final` | clock trees, routing, ECO, GDS and the layout picture |
-| `make views` | hand-off views: LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode |
+| `make views` | hand-off views: LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode, then `make check-views`, which matches the views' pins to the LEF and requires interface arcs at every corner, ordered FF < TT < SS |
 | `make check-formal` | the open-vertex, request-row and stride-edge proofs, each with a case that must fail |
 | `make own-checks` | scan shift, four-state simulation of the RTL and the final netlist, reset release timing, drop map and SLVT share |
 | `make signoff` | the whole sign-off run on the final layout, then the own checks on its results |
