@@ -16,8 +16,8 @@ run final-3, which `make final` builds from that commit. The release run
 signoff-4 (`--release`) passed on the same layout, and `make signoff` at
 commit f33c4c1 (signoff-5, sign-off version 1.6d) passed again with the same
 figures and the own checks. The figures below come from signoff-3 unless the
-last column names another, and `runs/` holds the records. Known weaknesses that no check fails are listed under
-[Notes](#notes).
+last column names another, and `runs/` holds the records. Known weaknesses
+that no check fails are listed under [Notes](#notes).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
