@@ -1042,6 +1042,10 @@ from the record of its run in ``runs/`` once that run has been made.
    * - Scan chain lengths
      - scan shift simulation of the final netlist
      - 16 chains of 709 or 710 flip-flops
+   * - Least hold and setup margin of the ``hresetn`` release at the
+       raw-reset registers, as an AHB input
+     - ``make check-reset-release`` on final-3
+     - +9.0 ps hold at FF, +1,161.4 ps setup at SS
    * - Attributes per cycle
      - ``test=workload``
      - 2.000
