@@ -178,6 +178,20 @@ adds the four-state run of the netlist and the reset release timing::
     slvt share: PASS, 5.88% SLVT, limit 35%
     own checks: every check passed
 
+signoff-6
+---------
+
+A release run, ``signoff run signoff/vaf.toml --release`` at commit 8f66595
+on the layout of final-3, took 58 minutes and passed with the release bars.
+Every figure of its report equals signoff-5's, apart from the RTL simulation
+time (6.98 s against 7.15 s)::
+
+    PASS  slack        54 of 54 items passed, 490 s
+    PASS  gatesim      24 of 24 items passed, 1184 s
+    PASS  clocks       24 of 24 items passed, 3398 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaf: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Pictures
 --------
 
