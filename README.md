@@ -15,8 +15,8 @@ signoff/vaf.toml` ended in SIGNOFF PASS at commit 3d1a2e3, on the layout of
 run final-3, which `make final` builds from that commit. The release run
 signoff-4 (`--release`) passed on the same layout, and `make signoff` at
 commit f33c4c1 (signoff-5, sign-off version 1.6d) passed again with the same
-figures and the own checks. The release run signoff-6 at commit 8f66595, the
-last before this paragraph's, passed as well. The figures below come from signoff-3 unless the
+figures and the own checks. The release run signoff-6 passed at commit 8f66595,
+after which only documents changed. The figures below come from signoff-3 unless the
 last column names another, and `runs/` holds the records. Known weaknesses
 that no check fails are listed under [Notes](#notes).
 
