@@ -118,10 +118,11 @@ runs/layout.png: build/eco/final.odb flow/picture.tcl
 final: build/gds/vaf.gds build/eco/final.png signoff/bumps.toml
 
 # Hand-off views: abstract, timing model of each corner, netlist, parasitics and constraints
-build/views/func_view.sdc: $(CONSTRAINTS)
+build/views/func_view.sdc: $(CONSTRAINTS) flow/view_reset_release.sdc
 	@mkdir -p build/views
 	grep -v set_driving_cell constraints/environment.sdc > build/views/view_environment.sdc
 	sed 's#constraints/environment.sdc#build/views/view_environment.sdc#' constraints/func.sdc > $@
+	cat flow/view_reset_release.sdc >> $@
 
 build/views/vaf_SS.lib: build/eco/final.odb build/views/func_view.sdc flow/libraries.tcl flow/views.tcl
 	for corner in SS TT FF; do \

@@ -91,6 +91,13 @@ def main():
                     if f"timing_type : {kind};" not in body:
                         problems.append(f"{name}: no {kind} arc at {corner}")
 
+    # Require both arcs on the fabric reset, which the bus releases on an hclk edge
+    for corner in CORNERS:
+        body = views[corner]["hresetn"][1]
+        for kind in ("setup_rising", "hold_rising"):
+            if f"timing_type : {kind};" not in body:
+                problems.append(f"hresetn: no {kind} arc at {corner}")
+
     # Order the clock insertion delays by corner
     for clock in ("clk", "hclk"):
         latencies = [first_value(views[corner][clock][1], "max_clock_tree_path", "cell_rise") for corner in CORNERS]
@@ -106,8 +113,8 @@ def main():
         print(f"views: {problem}", flush=True)
     if problems:
         fail(f"{len(problems)} problems in {inputs} inputs and {outputs} outputs")
-    print(f"views: PASS, {inputs} inputs with setup and hold arcs and {outputs} outputs with clock-to-output "
-          "ordered FF < TT < SS", flush=True)
+    print(f"views: PASS, {inputs} inputs and hresetn with setup and hold arcs, and {outputs} outputs with "
+          "clock-to-output ordered FF < TT < SS", flush=True)
 
 
 if __name__ == "__main__":

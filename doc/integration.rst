@@ -88,9 +88,9 @@ asserted and released asynchronously, because it is synchronized inside.
 within the AHB input window: 0 to 1.1 ns after the ``hclk`` edge, counted from
 the mean clock arrival at the block's registers as the other AHB budgets are.
 Four registers of the AHB slave take the raw reset. Their timing is checked
-by ``make check-reset-release``, and the timing models carry setup arcs for
-``hresetn`` but no hold arcs, so hold at the top is met only by keeping the
-release inside that window.
+by ``make check-reset-release``, and the timing models carry setup and hold
+arcs for ``hresetn`` against ``hclk``, so your top-level timing checks the
+release like any AHB input.
 
 Every flip-flop has a synchronous reset, so both clocks must run while either
 reset is asserted. Hold ``rst_n`` low for at least 10 ns (four ``hclk``

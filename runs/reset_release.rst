@@ -40,6 +40,14 @@ reported the fabric reset synchronizer's first stage at -0.7 ps of hold.
 That register is a synchronizer stage and may resolve either way, so it is
 not part of the check.
 
-Not covered: the timing models still have no hold arc for ``hresetn``, and
-the release window is a rule of the integration notes that no check at the
-top enforces.
+The timing models had setup arcs for ``hresetn`` but no hold arcs, since the
+mode constraints cut its hold. The views are now written with ``hresetn``
+timed as an AHB input, and ``make check-views`` requires both arcs at every
+corner. Their hold constraint at the smallest slews is 48.0 ps at FF, 61.2 ps
+at TT and 87.3 ps at SS after the ``hclk`` edge at the pin. The synchronizer's
+first stage is part of that arc, which makes it tighter than the four
+registers need. Before the change the check failed on the old views with
+``hresetn: no hold_rising arc`` at every corner.
+
+Not covered: the check reads one functional-mode session a corner, with
+parasitics extracted in the session rather than the sign-off's.

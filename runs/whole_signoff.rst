@@ -207,3 +207,5 @@ of final-3 it found the abstract's 1,029 signal pins in every Liberty, setup
 and hold arcs on all 622 interface inputs, clock-to-output on all 368
 interface outputs in the order FF < TT < SS, and ``clk`` insertion of 109.6,
 147.4 and 213.4 ps. An SS view renamed as the FF one fails it on 370 arcs.
+The views are now written with ``hresetn`` timed as an AHB input, and the
+check also requires its setup and hold arcs (see *Fabric reset release*).

@@ -92,8 +92,9 @@ Nothing is pending in the sign-off. These limits of the evidence remain:
   sign-off lists this crossing with its reason and doesn't verify it. `make
   check-reset-release` times the release at those flip-flops as an AHB input
   (0 to 1.1 ns after the mean `hclk` arrival): the least margin is +9.0 ps of
-  hold at FF. The hand-off Liberty has setup arcs for `hresetn` but no hold
-  arcs, so the integrator must keep to that window.
+  hold at FF. The hand-off Liberty carries setup and hold arcs for `hresetn`
+  against `hclk`, written with that window, so the top can check the
+  release.
 - **Request queue rows.** Synthesis warns that the request queue's row reads
   could pass the last of its seven rows. `make check-request-rows` proves by
   induction that the row pointers stay on rows 0 to 6, assuming that no more
