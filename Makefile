@@ -111,9 +111,9 @@ gds: build/gds/vaf.gds
 build/eco/final.png: build/eco/final.odb flow/picture.tcl
 	DEF=build/eco/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-# Small picture of the routed design for the README, committed
-runs/layout.png: build/eco/final.odb flow/picture.tcl
-	DEF=build/eco/final.def PICTURE=$@ RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+# Floorplan picture for the README, committed
+runs/layout.png: build/eco/final.odb flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py build/eco/final.def $@
 
 final: build/gds/vaf.gds build/eco/final.png signoff/bumps.toml
 
