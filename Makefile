@@ -92,7 +92,8 @@ build/route/routed.odb: build/route/inputs.hash
 route: build/route/routed.odb
 
 # ECO on the routed design: extracted timing, repair of what misses, final database
-build/eco/inputs.hash: build/route/routed.odb $(LAYOUT_COMMON) flow/scenes.tcl flow/eco.tcl flow/port_registers.tcl FORCE
+build/eco/inputs.hash: build/route/routed.odb $(LAYOUT_COMMON) flow/scenes.tcl flow/eco.tcl flow/port_registers.tcl \
+		tools/extraction.tcl FORCE
 	$(call hash_inputs,$(LAYOUT_VERSION))
 
 build/eco/final.odb: build/eco/inputs.hash
@@ -117,32 +118,86 @@ runs/layout.png: build/eco/final.odb flow/floorplan_picture.py
 
 final: build/gds/vaf.gds build/eco/final.png signoff/bumps.toml
 
-# Hand-off views: abstract, timing model of each corner, netlist, parasitics and constraints
-build/views/func_view.sdc: $(CONSTRAINTS) flow/view_reset_release.sdc
+# Hand-off views: netlist, parasitics, abstract, timing models and constraints by mode
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEW_MODELS := func:SS:vaf_SS func:TT:vaf_TT func:FF:vaf_FF scan_shift:SS:vaf_scan_shift_SS scan_shift:FF:vaf_scan_shift_FF
+VIEW_MODES := func mbist scan_shift
+
+build/views/vaf.spef: build/eco/final.odb flow/libraries.tcl flow/views_extract.tcl
 	@mkdir -p build/views
-	grep -v set_driving_cell constraints/environment.sdc > build/views/view_environment.sdc
+	ECO_DIR=build/eco RESULTS_DIR=build/views $(LAYOUT) flow/views_extract.tcl 2>&1 | tee build/views/extract.log
+
+build/views/vaf.lef: build/eco/final.odb flow/abstract.py
+	@mkdir -p build/views
+	$(PYTHON_EXE) flow/abstract.py --def build/eco/final.def --tech $(KIT_TECH_LEF) --out $@ 2>&1 \
+		| tee build/views/abstract.log
+
+# Run-time copy of the kit's technology LEF with its OVERLAP layer, which the abstract's outline is drawn on
+build/views/tech_overlap.lef: $(KIT_TECH_LEF)
+	@mkdir -p build/views
+	sed 's/^#LAYER OVERLAP/LAYER OVERLAP/; s/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/; s/^#END OVERLAP/END OVERLAP/' $< > $@
+	grep -q "^  TYPE OVERLAP ;" $@
+
+# Mode constraints without the input driving cells, for the timing models
+build/views/view_environment.sdc: constraints/environment.sdc
+	@mkdir -p build/views
+	grep -v set_driving_cell $< > $@
+
+build/views/func_view.sdc: $(CONSTRAINTS) build/views/view_environment.sdc flow/view_reset_release.sdc
 	sed 's#constraints/environment.sdc#build/views/view_environment.sdc#' constraints/func.sdc > $@
 	cat flow/view_reset_release.sdc >> $@
 
-build/views/vaf_SS.lib: build/eco/final.odb build/views/func_view.sdc flow/libraries.tcl flow/views.tcl
-	for corner in SS TT FF; do \
-		CORNER=$$corner MODE=func VIEW_SDC=build/views/func_view.sdc ECO_DIR=build/eco RESULTS_DIR=build/views \
-			$(LAYOUT) flow/views.tcl 2>&1 | tee build/views/views_$$corner.log || exit 1; \
+build/views/scan_shift_view.sdc: $(CONSTRAINTS) build/views/view_environment.sdc
+	sed 's#constraints/environment.sdc#build/views/view_environment.sdc#' constraints/scan_shift.sdc > $@
+
+# Timing models, one session for each mode and corner
+build/views/vaf_SS.lib: build/views/vaf.spef build/views/func_view.sdc build/views/scan_shift_view.sdc \
+		flow/libraries.tcl flow/view_parasitics.tcl flow/views.tcl
+	for view in $(VIEW_MODELS); do \
+		IFS=: read mode corner library <<< "$$view"; \
+		CORNER=$$corner MODE=$$mode LIBRARY=$$library VIEW_SDC=build/views/$${mode}_view.sdc ECO_DIR=build/eco \
+			RESULTS_DIR=build/views $(LAYOUT) flow/views.tcl 2>&1 | tee build/views/$$library.log || exit 1; \
 	done
-	mkdir -p build/views/sdc
-	cp constraints/*.sdc build/views/sdc/
 
-views: build/gds/vaf.gds build/views/vaf_SS.lib check-views
+# Constraints of each mode written by the timer, with the project's figures at both sign-off corners
+build/views/sdc/func.sdc: build/views/vaf.spef $(CONSTRAINTS) flow/libraries.tcl flow/view_parasitics.tcl \
+		flow/view_constraints.tcl
+	@mkdir -p build/views/sdc build/views/timing
+	for mode in $(VIEW_MODES); do \
+		CORNER=SS MODE=$$mode SDC=constraints/$$mode.sdc LABEL=project WRITE_SDC=build/views/sdc/$$mode.sdc \
+			ECO_DIR=build/eco RESULTS_DIR=build/views $(LAYOUT) flow/view_constraints.tcl 2>&1 \
+			| tee build/views/timing/$${mode}_SS_project.log || exit 1; \
+		CORNER=FF MODE=$$mode SDC=constraints/$$mode.sdc LABEL=project ECO_DIR=build/eco RESULTS_DIR=build/views \
+			$(LAYOUT) flow/view_constraints.tcl 2>&1 | tee build/views/timing/$${mode}_FF_project.log || exit 1; \
+	done
 
-# Check the views' pins and arcs, and see a slow view passed off as the fast one fail
-VIEW_ARGUMENTS := --lef build/views/vaf.lef --view TT build/views/vaf_TT.lib --view SS build/views/vaf_SS.lib
+views: build/gds/vaf.gds build/views/vaf_SS.lib build/views/vaf.lef build/views/sdc/func.sdc check-views
 
-check-views: build/views/vaf_SS.lib
+# Check the views, and see a slow view passed off as the fast one and the bounding-box abstract fail
+VIEW_ARGUMENTS := --lef build/views/vaf.lef --view TT build/views/vaf_TT.lib --view SS build/views/vaf_SS.lib \
+	--scan-view SS build/views/vaf_scan_shift_SS.lib --scan-view FF build/views/vaf_scan_shift_FF.lib
+
+check-views: build/views/vaf_SS.lib build/views/vaf.lef build/views/sdc/func.sdc build/views/tech_overlap.lef
 	python3 checks/views.py $(VIEW_ARGUMENTS) --view FF build/views/vaf_FF.lib
 	sed 's/^library (vaf_SS)/library (vaf_FF)/' build/views/vaf_SS.lib > build/views/slow_as_fast.lib
 	python3 checks/views.py $(VIEW_ARGUMENTS) --view FF build/views/slow_as_fast.lib > build/views/slow_as_fast.log || true
 	grep -q "not in the corners' order" build/views/slow_as_fast.log
 	@echo "views: the slow view passed off as the fast one fails, as it must"
+	$(PYTHON_EXE) checks/abstract.py --lef build/views/vaf.lef --def build/eco/final.def --gds build/gds/vaf.gds
+	$(PYTHON_EXE) checks/abstract.py --lef build/views/box_abstract.lef --def build/eco/final.def \
+		> build/views/box_abstract.log || true
+	grep -q "no OVERLAP layer" build/views/box_abstract.log
+	grep -q "can't be reached" build/views/box_abstract.log
+	@echo "views: the layout tool's bounding-box abstract fails, as it must"
+	TECH_LEF=build/views/tech_overlap.lef ABSTRACT=build/views/vaf.lef openroad -no_init -exit checks/abstract_read.tcl
+	for mode in $(VIEW_MODES); do for corner in SS FF; do \
+		CORNER=$$corner MODE=$$mode SDC=build/views/sdc/$$mode.sdc LABEL=hand-off ECO_DIR=build/eco \
+			RESULTS_DIR=build/views $(LAYOUT) flow/view_constraints.tcl 2>&1 \
+			| tee build/views/timing/$${mode}_$${corner}_hand-off.log || exit 1; \
+		CORNER=$$corner MODE=$$mode VIEWS_DIR=build/views sta -no_init -no_splash -threads 4 -exit checks/sdc_replay.tcl \
+			> build/views/timing/$${mode}_$${corner}_plain.log 2>&1 || exit 1; \
+	done; done
+	python3 checks/views.py --timing build/views/timing/*.log
 
 # Whole sign-off of the final layout, then the own checks on its results
 signoff: final

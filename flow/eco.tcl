@@ -1,6 +1,7 @@
 # VAF timing ECO
 
 source flow/scenes.tcl
+source tools/extraction.tcl
 set results_dir $::env(RESULTS_DIR)
 file mkdir $results_dir/reports
 
@@ -36,7 +37,7 @@ puts "eco: $violations router violations on the routed design"
 
 # Time the routed wires as extracted
 set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 set slew_violations [sta::max_slew_violation_count]
@@ -95,7 +96,7 @@ if {$worst_setup < 0 || $worst_hold < 0 || $slew_violations + $cap_violations + 
     }
     write_db $results_dir/final.odb
     write_def $results_dir/final.def
-    extract_parasitics -ext_model_file $rules -for_timing
+    extract_for_timing $rules
 } else {
     puts "eco: nothing to repair"
     file copy -force $results_dir/reports/routed_drc.rpt $results_dir/reports/final_drc.rpt

@@ -1,16 +1,21 @@
 # Fabric reset release at the raw-reset registers
 
 source flow/libraries.tcl
+source tools/extraction.tcl
 set min_delay [expr {[info exists ::env(HRESETN_MIN_DELAY)] ? $::env(HRESETN_MIN_DELAY) : 0}]
 set raw_registers {u_ahb_slave.ahb_hreadyout u_ahb_slave.ahb_hresp u_ahb_slave.pending u_ahb_slave.reset_seen}
 
-# Read the final design in the functional mode at this corner
+# Read the final design and its extracted wires at this corner
+# The wires come first, so that the port budgets count from the clock arrival
+# with wires.
 read_db $::env(ECO_DIR)/final.odb
+source $platform_dir/setRC.tcl
+extract_for_timing $platform_dir/rcx_patterns.rules
+
+# Read the functional mode
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Time hresetn as an AHB input
 # The block bounds the reset port only to one core period and leaves its hold
