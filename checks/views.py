@@ -6,6 +6,10 @@ import re
 import sys
 
 CORNERS = ("FF", "TT", "SS")
+SCAN_CORNERS = ("FF", "SS")
+LABELS = ("project", "hand-off", "plain")
+TIMING = re.compile(r"^views timing: (\w+) (\w+) (\S+) constraints setup (-?[0-9.]+) ps hold (-?[0-9.]+) ps$", re.M)
+PLAIN_TOLERANCE = 1.0
 INTERFACE = re.compile(r"^(idx|req|fill|shd|ahb)_")
 UNREAD_INPUTS = {"ahb_htrans[0]"}
 PIN = re.compile(r'^    pin\("([^"]+)"\) \{\n(.*?)\n    \}', re.S | re.M)
@@ -46,11 +50,80 @@ def read_view(path, corner):
     return pins
 
 
+def compare_timing(paths):
+    """Worst slack of the hand-off constraints against the project's own"""
+    figures = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            fail(f"cannot read {path}: {error}")
+        found = TIMING.findall(text)
+        if len(found) != 1:
+            fail(f"{path} holds {len(found)} timing lines, expected one")
+        mode, corner, label, setup, hold = found[0]
+        figures[(mode, corner, label)] = (float(setup), float(hold))
+    problems = []
+    for mode, corner in sorted({key[:2] for key in figures}):
+        missing = [label for label in LABELS if (mode, corner, label) not in figures]
+        if missing:
+            problems.append(f"{mode} {corner}: no {', '.join(missing)} figures")
+            continue
+        project, hand_off, plain = (figures[(mode, corner, label)] for label in LABELS)
+        print(f"views: {mode:10} {corner}  setup {project[0]:8.2f} {hand_off[0]:8.2f} {plain[0]:8.2f}  "
+              f"hold {project[1]:8.2f} {hand_off[1]:8.2f} {plain[1]:8.2f} ps", flush=True)
+        if max(abs(project[index] - hand_off[index]) for index in (0, 1)) > 0.005:
+            problems.append(f"{mode} {corner}: the hand-off constraints change the layout timer's figures")
+        if max(abs(project[index] - plain[index]) for index in (0, 1)) > PLAIN_TOLERANCE:
+            problems.append(f"{mode} {corner}: the plain timer is more than {PLAIN_TOLERANCE} ps off")
+    for problem in problems:
+        print(f"views: {problem}", flush=True)
+    if problems:
+        fail(f"{len(problems)} problems in the hand-off constraints")
+    print(f"views: PASS, the hand-off constraints give the project's figures in the layout timer, "
+          f"and within {PLAIN_TOLERANCE} ps in the plain timer", flush=True)
+
+
+def check_scan_views(views, lef_pins):
+    """Scan shift models at the slow and fast corner"""
+    problems = []
+    for corner, pins in views.items():
+        if set(pins) != lef_pins:
+            problems.append(f"scan shift {corner} pins differ from the abstract")
+    for name, (direction, body) in sorted(views["SS"].items()):
+        if name.startswith("scan_in"):
+            for corner in SCAN_CORNERS:
+                for kind in ("setup_rising", "hold_rising"):
+                    if f"timing_type : {kind};" not in views[corner][name][1]:
+                        problems.append(f"{name}: no {kind} arc in scan shift at {corner}")
+        elif name.startswith("scan_out"):
+            delays = [first_value(views[corner][name][1], "rising_edge", "cell_rise") for corner in SCAN_CORNERS]
+            if None in delays:
+                problems.append(f"{name}: no clock-to-output arc in scan shift")
+            elif not delays[0] < delays[1]:
+                problems.append(f"{name}: scan shift clock-to-output FF {delays[0]}, SS {delays[1]} ps out of order")
+    chains = sum(name.startswith("scan_in") for name in views["SS"])
+    if chains != 16:
+        problems.append(f"{chains} scan inputs in the scan shift model, expected 16")
+    for problem in problems[:20]:
+        print(f"views: {problem}", flush=True)
+    if problems:
+        fail(f"{len(problems)} problems in the scan shift models")
+    print(f"views: scan shift models with arcs on all {chains} chains, ordered FF < SS", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--view", nargs=2, action="append", metavar=("CORNER", "LIBERTY"), required=True)
+    parser.add_argument("--lef")
+    parser.add_argument("--view", nargs=2, action="append", metavar=("CORNER", "LIBERTY"))
+    parser.add_argument("--scan-view", nargs=2, action="append", metavar=("CORNER", "LIBERTY"))
+    parser.add_argument("--timing", nargs="+", metavar="LOG")
     arguments = parser.parse_args()
+    if arguments.timing:
+        compare_timing(arguments.timing)
+        return
+    if not arguments.lef or not arguments.view:
+        fail("give --lef and --view, or --timing")
 
     # Read the abstract's pins and each corner's view
     lef_pins = {name for name in LEF_PIN.findall(open(arguments.lef).read()) if name not in ("VDD", "VSS")}
@@ -113,6 +186,12 @@ def main():
         print(f"views: {problem}", flush=True)
     if problems:
         fail(f"{len(problems)} problems in {inputs} inputs and {outputs} outputs")
+    if arguments.scan_view:
+        scan_given = dict(arguments.scan_view)
+        if sorted(scan_given) != sorted(SCAN_CORNERS):
+            fail(f"scan shift views given for {sorted(scan_given)}, expected {list(SCAN_CORNERS)}")
+        check_scan_views({corner: read_view(scan_given[corner], f"scan_shift_{corner}") for corner in SCAN_CORNERS},
+                         lef_pins)
     print(f"views: PASS, {inputs} inputs and hresetn with setup and hold arcs, and {outputs} outputs with "
           "clock-to-output ordered FF < TT < SS", flush=True)
 
