@@ -48,11 +48,13 @@ puts [format "floorplan: box %.2f um, notch %.2f um, arms %.2f um, L %.1f um2, u
     $box $notch $arm $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 # Make the L-shaped die and core, rows only inside the L
-# The core stops one row short of the notch's lower edge. A supply rail on that
-# edge would lie half outside the die, and the grid drops it.
+# The core stops one row short of every horizontal edge. The supply rails on a
+# row edge, and the cells' own gate and fin shapes, reach up to 23 nm beyond it,
+# so rows on the die's edge would put metal outside the outline.
 set outline [list 0 0 $box 0 $box $arm $arm $arm $arm $box 0 $box]
 set core_arm [expr {$arm - $grid}]
-set core_outline [list 0 0 $box 0 $box $core_arm $arm $core_arm $arm $box 0 $box]
+set core_top [expr {$box - $grid}]
+set core_outline [list 0 $grid $box $grid $box $core_arm $arm $core_arm $arm $core_top 0 $core_top]
 initialize_floorplan -die_area $outline -core_area $core_outline -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 

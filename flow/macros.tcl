@@ -18,14 +18,20 @@ if {[llength $banks] != 8 || [llength $queues] != 1} {
 # The pins are on the left edge, so the first bank of a pair is mirrored (MY)
 # and both pin edges face the channel between them. Pairs abut exactly, so no
 # row and no gap below the spacing of the banks' obstructions is left between them.
+# The banks stand on the die's edge below the first row, where place_macro
+# refuses them, so they are placed in the database directly.
 set bank_width 8.36
 set bank_height 33.6
 set channel_centers {}
 for {set pair 0} {$pair < 4} {incr pair} {
     set left [expr {round($pair * (2 * $bank_width + $channel) * 1000) / 1000.0}]
     set right [expr {round(($left + $bank_width + $channel) * 1000) / 1000.0}]
-    place_macro -macro_name [lindex $banks [expr {2 * $pair}]] -location [list $left 0] -orientation MY -exact
-    place_macro -macro_name [lindex $banks [expr {2 * $pair + 1}]] -location [list $right 0] -orientation R0 -exact
+    set mirrored [$block findInst [lindex $banks [expr {2 * $pair}]]]
+    $mirrored setOrient MY
+    $mirrored setLocation [expr {round($left * $dbu)}] 0
+    set upright [$block findInst [lindex $banks [expr {2 * $pair + 1}]]]
+    $upright setOrient R0
+    $upright setLocation [expr {round($right * $dbu)}] 0
     lappend channel_centers [expr {($left + $bank_width + $right) / 2.0}]
     set cursor [expr {$right + $bank_width}]
     puts [format "macros: pair %d at x %.3f and %.3f um" $pair $left $right]
