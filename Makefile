@@ -10,7 +10,8 @@ PYTHON_EXE ?= python3
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture cts route eco gds final views check-views signoff model clean FORCE
+.PHONY: all synth floorplan place picture cts route eco gds final views check-views clock-figures hold-census signoff \
+	model clean FORCE
 .DELETE_ON_ERROR:
 all: final
 
@@ -196,8 +197,30 @@ check-views: build/views/vaf_SS.lib build/views/vaf.lef build/views/sdc/func.sdc
 			| tee build/views/timing/$${mode}_$${corner}_hand-off.log || exit 1; \
 		CORNER=$$corner MODE=$$mode VIEWS_DIR=build/views sta -no_init -no_splash -threads 4 -exit checks/sdc_replay.tcl \
 			> build/views/timing/$${mode}_$${corner}_plain.log 2>&1 || exit 1; \
+		if grep -E "^\[(WARNING|ERROR) STA-" build/views/timing/$${mode}_$${corner}_hand-off.log \
+			|| grep -E "^(Warning|Error).*$$mode\.sdc" build/views/timing/$${mode}_$${corner}_plain.log; then \
+			echo "views: FAIL, a timer warns on sdc/$$mode.sdc"; exit 1; \
+		fi; \
 	done; done
 	python3 checks/views.py --timing build/views/timing/*.log
+
+# Insertion delay of both clocks at the registers of the final layout, one session a corner
+clock-figures: build/eco/final.odb
+	@mkdir -p build/clock_figures
+	for corner in SS TT FF; do \
+		CORNER=$$corner ECO_DIR=build/eco RESULTS_DIR=build/clock_figures $(LAYOUT) flow/clock_figures.tcl \
+			2>&1 | tee build/clock_figures/$$corner.log || exit 1; \
+	done
+
+# Hold buffers of the final layout by stage, kind and endpoint, with a sign-off run's power
+POWER_TABLE ?= build/signoff/vaf/power/instances.tsv
+
+hold-census: build/eco/final.odb
+	@mkdir -p build/hold_census
+	ECO_DIR=build/eco RESULTS_DIR=build/hold_census $(LAYOUT) flow/hold_census.tcl 2>&1 | tee build/hold_census/census.log
+	python3 checks/hold_census.py --place-log build/place/place.log --cts-log build/cts/cts.log \
+		--route-log build/route/route.log --eco-log build/eco/eco.log --census build/hold_census \
+		--signoff-figures runs/signoff.csv --power-table $(POWER_TABLE)
 
 # Whole sign-off of the final layout, then the own checks on its results
 signoff: final

@@ -153,7 +153,8 @@ def main():
         elif stray:
             problems.append(f"{layer} leaves {len(stray)} pieces of the L open without a pin, first at {stray[0].bbox()}")
         else:
-            print(f"abstract check: {layer} blocks {100.0 * blocked.area() / outline.area():.1f}% of the L", flush=True)
+            share = 100.0 * (blocked & outline).area() / outline.area()
+            print(f"abstract check: {layer} blocks {share:.1f}% of the L", flush=True)
 
     # Keep the layout itself inside the outline
     if arguments.gds:
