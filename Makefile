@@ -214,13 +214,14 @@ clock-figures: build/eco/final.odb
 
 # Hold buffers of the final layout by stage, kind and endpoint, with a sign-off run's power
 POWER_TABLE ?= build/signoff/vaf/power/instances.tsv
+SIGNOFF_FIGURES ?= build/signoff/vaf/report.json
 
 hold-census: build/eco/final.odb
 	@mkdir -p build/hold_census
 	ECO_DIR=build/eco RESULTS_DIR=build/hold_census $(LAYOUT) flow/hold_census.tcl 2>&1 | tee build/hold_census/census.log
 	python3 checks/hold_census.py --place-log build/place/place.log --cts-log build/cts/cts.log \
 		--route-log build/route/route.log --eco-log build/eco/eco.log --census build/hold_census \
-		--signoff-figures runs/signoff.csv --power-table $(POWER_TABLE)
+		--signoff-figures $(SIGNOFF_FIGURES) --power-table $(POWER_TABLE)
 
 # Whole sign-off of the final layout, then the own checks on its results
 signoff: final

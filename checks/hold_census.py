@@ -4,6 +4,7 @@
 import argparse
 import collections
 import csv
+import json
 import os
 import re
 import statistics
@@ -110,7 +111,7 @@ def main():
     for stage in STAGES:
         parser.add_argument(f"--{stage}-log", required=True)
     parser.add_argument("--census", required=True, help="folder of the layout census tables")
-    parser.add_argument("--signoff-figures", required=True, help="committed figures of the sign-off run")
+    parser.add_argument("--signoff-figures", required=True, help="figures of a sign-off run, its report.json or runs/signoff.csv")
     parser.add_argument("--power-table", help="per-instance power table of a sign-off run")
     arguments = parser.parse_args()
     out = []
@@ -203,9 +204,13 @@ def main():
     figures = {}
     if not os.path.isfile(arguments.signoff_figures):
         fail(f"missing {arguments.signoff_figures}")
-    with open(arguments.signoff_figures, newline="") as handle:
-        for row in csv.DictReader(handle):
-            figures[row["figure"]] = row["value"]
+    if arguments.signoff_figures.endswith(".json"):
+        with open(arguments.signoff_figures) as handle:
+            figures = json.load(handle).get("figures", {})
+    else:
+        with open(arguments.signoff_figures, newline="") as handle:
+            for row in csv.DictReader(handle):
+                figures[row["figure"]] = row["value"]
     if "hold_slack_ns" not in figures:
         fail(f"no hold_slack_ns in {arguments.signoff_figures}")
     signoff_hold = 1000.0 * float(figures["hold_slack_ns"])

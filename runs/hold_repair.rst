@@ -164,18 +164,53 @@ A recovery would change these, in order of certainty:
   can go. This is not estimated. Skewing the clock to the SI paths would gain
   little, since their clock arrivals already differ by a few picoseconds.
 
+Final-4
+-------
+
+The floorplan change that keeps rows off the die's horizontal edges rebuilt
+the layout as final-4, which is the released layout. Run census-2 took the
+same census on it, with the per-instance power of signoff-7. The repair
+follows the same pattern with 629 fewer hold buffers, and the sign-off's hold
+is 0.45 ps below the flow's final figure instead of 0.7 ps.
+
+.. table:: Final-3 (census-1) against final-4 (census-2)
+
+   ===================================  ==================  ==================
+   Figure                               final-3             final-4
+   ===================================  ==================  ==================
+   Cells at placement end, final        51,561, 59,352      51,657, 58,531
+   Clock buffers                        1,081               844
+   Hold buffers, clock tree             4,218               3,465
+   Hold buffers, global-route repair    2,342               2,420
+   Hold buffers, ECO                    46                  92
+   Hold buffers in all                  6,606               5,977
+   Endpoints: scan SI, D pins           3,400, 1,135        2,786, 1,018
+   Hold at FF: routed, final, sign-off  +13.8, +13.77,      +6.8, +13.0,
+                                        +13.07 ps           +12.55 ps
+   Hold buffers' area                   522 um² (5.7%)      479 um² (5.3%)
+   Hold buffers' power at TT            0.81 mW (2.8%)      0.95 mW (3.3%)
+   Removable at a 5 ps margin           4,314, 0.38 mW      3,999, 0.51 mW
+   ===================================  ==================  ==================
+
+The fill stage's ``beat_word`` registers behind ``fill_data`` still take the
+most buffers on D pins (2,091 on 515 endpoints), and the SI pins of the
+output stage's rows and the descriptor table's ``base`` and
+``staged_base_low`` the most on scan paths. The recovery above applies to
+final-4 in the same way.
+
 Running the census
 ------------------
 
-``make hold-census`` runs the layout script on the final database and then
-the log check, which parses the four stage logs and stops on an unparsed or
+``make hold-census`` runs the layout script on the final database and then the
+log check, which parses the four stage logs and stops on an unparsed or
 missing repair message or on a count that the layout does not match. Its
-tables go to ``build/hold_census/``, and ``POWER_TABLE`` names a sign-off
-run's per-instance table for the power column (census-1 read that of
-signoff-6). On a copy of the clock tree log whose repair message reads
-``Inserted 4177 hold buffer cells``, the check fails with ``cts.log:205:
-unparsed RSZ-0032 line``, and without that message with ``no RSZ-0032``. The
-layout script fails with ``no .../final.def`` on a folder without the layout.
+tables go to ``build/hold_census/``. ``POWER_TABLE`` names a sign-off run's
+per-instance table for the power column and ``SIGNOFF_FIGURES`` its figures
+(census-1 read those of signoff-6, census-2 those of signoff-7). On a copy of
+the clock tree log whose repair message reads ``Inserted 4177 hold buffer
+cells``, the check fails with ``cts.log:205: unparsed RSZ-0032 line``, and
+without that message with ``no RSZ-0032``. The layout script fails with ``no
+.../final.def`` on a folder without the layout.
 
 Not checked: no repair was run with a smaller margin or with the hold
 buffers released, so the savings are estimates on the final timing. The
