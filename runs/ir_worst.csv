@@ -1,22 +1,22 @@
 # Worst static drop points, from build/signoff/vaf/ir, supply 0.700 V
 rail,rank,x_um,y_um,drop_mv,drop_pct,node
-VDD,1,80.082,32.130,3.992,0.570,macro_clock_buffer_4
-VDD,2,58.860,0.270,3.599,0.514,FILLER_1_1089
-VDD,3,60.264,32.130,3.495,0.499,FILLER_119_1113
-VDD,4,50.139,0.270,3.454,0.493,input4583
-VDD,5,79.704,0.270,3.376,0.482,PHY_EDGE_ROW_0_6_Left_516
-VDD,6,44.901,0.270,3.197,0.457,input4538
-VDD,7,44.982,32.130,3.150,0.450,macro_clock_buffer_2
-VDD,8,65.980,16.944,3.118,0.445,u_line_buffer.g_bank\[3\].u_bank.u_macro
-VDD,9,60.264,14.850,3.055,0.436,FILLER_54_1113
-VDD,10,76.707,39.150,2.974,0.425,FILLER_144_1420
-VSS,1,25.164,31.860,3.917,0.560,FILLER_117_463
-VSS,2,95.364,31.860,3.885,0.555,FILLER_117_1763
-VSS,3,25.245,0.540,3.796,0.542,input4516
-VSS,4,15.741,0.540,3.257,0.465,input4889
-VSS,5,114.939,0.540,3.145,0.449,input4820
-VSS,6,115.128,31.860,3.123,0.446,macro_clock_buffer_6
-VSS,7,10.449,0.540,3.044,0.435,input4512
-VSS,8,95.337,0.540,2.897,0.414,input4810
-VSS,9,9.882,31.860,2.894,0.413,macro_clock_buffer_0
-VSS,10,4.180,16.560,2.888,0.413,u_line_buffer.g_bank\[0\].u_bank.u_macro
+VDD,1,80.082,31.860,4.047,0.578,macro_clock_buffer_4
+VDD,2,60.264,31.860,3.745,0.535,macro_clock_buffer_3
+VDD,3,58.779,0.540,3.640,0.520,input4922
+VDD,4,48.195,0.540,3.509,0.501,FILLER_1_892
+VDD,5,53.217,0.540,3.472,0.496,input4869
+VDD,6,79.704,0.540,3.392,0.485,PHY_EDGE_ROW_0_6_Left_512
+VDD,7,44.982,31.860,3.176,0.454,macro_clock_buffer_2
+VDD,8,65.980,16.944,3.136,0.448,u_line_buffer.g_bank\[3\].u_bank.u_macro
+VDD,9,74.340,16.944,2.918,0.417,u_line_buffer.g_bank\[4\].u_bank.u_macro
+VDD,10,73.008,35.100,2.890,0.413,FILLER_128_1350
+VSS,1,25.164,32.130,3.924,0.561,FILLER_118_463
+VSS,2,95.364,32.130,3.876,0.554,FILLER_118_1763
+VSS,3,25.299,0.810,3.590,0.513,input4767
+VSS,4,14.283,0.810,3.375,0.482,input5075
+VSS,5,115.128,32.130,3.110,0.444,macro_clock_buffer_6
+VSS,6,19.575,0.810,3.103,0.443,FILLER_1_362
+VSS,7,114.939,0.810,3.078,0.440,input5081
+VSS,8,95.445,0.810,2.989,0.427,input5062
+VSS,9,4.180,16.560,2.927,0.418,u_line_buffer.g_bank\[0\].u_bank.u_macro
+VSS,10,164.214,64.530,2.924,0.418,FILLER_237_3034

@@ -147,3 +147,21 @@ without taps, fill and decap.
      - 0
      - 9,140
      - ``whole_signoff.rst``
+   * - final-4
+     - ECO and GDS, rows clear of the horizontal edges
+     - +30.2
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 9,055
+     - ``handoff_views.rst``
+   * - signoff-7
+     - whole sign-off of final-4
+     - +38.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 9,055
+     - ``whole_signoff.rst``

@@ -192,13 +192,74 @@ time (6.98 s against 7.15 s)::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS vaf: 30 passed; not applicable: frozen, antenna, levels, faults
 
+signoff-7
+---------
+
+The floorplan change of commit b20ee9f keeps the rows one row clear of the
+die's south and north edges, so that no shape lies outside the outline (see
+the record of the hand-off views). It rebuilt the layout as final-4, and the
+limits gained a goal that holds the outline's bounding box. ``make signoff``
+at commit b20ee9f, in a second working tree of the repository, ran the whole
+sign-off on final-4 in 60 minutes and then the own checks. The lock check had
+no lock folder beside that tree and was not applicable, so this run is no
+release run::
+
+    PASS  slack        54 of 54 items passed, 535 s
+    PASS  clocks       24 of 24 items passed, 3577 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The goals check names the three goals with their figures::
+
+    bench_attributes_per_cycle: 2 (at least 2)
+    bench_max_resident_latency_cycles: 14 (at most 15)
+    die_area_um2: 30328 (at most 30328)
+
+The die area is the bounding box, 174.15 um square, against the goal's
+30,328.3 um². The record check compared the run's figures with
+``runs/signoff.csv`` of signoff-2 and found each within its tolerance.
+
+.. table:: Figures of final-3 (signoff-3) and final-4 (signoff-7)
+
+   ====================================  ==================  ==================
+   Figure                                final-3             final-4
+   ====================================  ==================  ==================
+   Setup at SS, func and mbist           +33.7 ps            +38.0 ps
+   Setup at SS, scan_shift               +689 ps             +690 ps
+   Hold at SS, TT, FF                    +34.9, +20.7,       +38.3, +23.6,
+                                         +13.1 ps            +12.5 ps
+   Port registers from the mean, SS      14.8 ps, 0.6 ps     20.2 ps, 0.6 ps
+   (``clk``, ``hclk``)
+   Drop on VDD, VSS                      0.57%, 0.56%        0.58%, 0.56%
+   Power at TT, peak workload            28.87 mW            28.94 mW
+   Cell area, wire length                9,140 um²,          9,055 um²,
+                                         488,606 um          494,940 um
+   Final cells (census)                  59,352              58,531
+   ====================================  ==================  ==================
+
+The worst setup path at SS is ``req_ready`` to
+``u_request_queue.head_slot[2]`` on both layouts' sign-off. The worst hold at
+FF moved from a rotator's SI path to
+``u_coalescer.compare_ahead[3]`` to ``u_request_queue.staged_line[37]/SI``.
+The mutant draw again leaves survivors 13 and 95 (29 of 30 and 19 of 20
+caught). The own checks passed::
+
+    scan shift: PASS, all 16 chains
+    reset release: PASS at FF, hresetn from 0 to 1100 ps after the mean hclk arrival
+    ir map: VDD 136511 points, 180 bumps, worst drop 4.05 mV (0.58% of 0.70 V), picture build/ir/ir_VDD.png
+    ir map: VSS 136511 points, 180 bumps, worst drop 3.92 mV (0.56% of 0.70 V), picture build/ir/ir_VSS.png
+    slvt share: PASS, 6.95% SLVT, limit 35%
+    own checks: every check passed
+
 Pictures
 --------
 
-``layout.png`` is drawn from the DEF of final-3 by ``make runs/layout.png``.
+``layout.png`` is drawn from the DEF of final-4 by ``make runs/layout.png``.
 ``ir_VDD.png``, ``ir_VSS.png`` and ``ir_worst.csv`` are drawn by ``make
-check-ir-map`` from the drop solution of signoff-2. The worst points lie at
-the mouths of the bank channels, between the bump columns, as before.
+check-ir-map`` from the drop solution of signoff-7. The worst points lie at
+the register-file clock buffers in the bank channels, between the bump
+columns.
 
 Not covered by these runs: the hand-off views of ``make views``, which the
 sign-off does not read, and the drc deck outside the 65 of 324 windows that
