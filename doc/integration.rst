@@ -3,15 +3,19 @@ Poyang-VAF integration notes
 =============================
 
 ``vaf`` is delivered as one hard block for each of the eight geometry front
-ends. Its outline is an L whose northeast notch holds the index-fetch block. In
-the first placement run the bounding box is 174.15 um square and the notch
-100.44 um, which leaves arms 73.71 um wide. The outline is fixed at RTL freeze.
-The line request and fill ports face the L2 crossbar on the south edge, the
-shader input port is on the west edge, and the index and AHB ports are on the
-notch's inner edges. Port budgets count from the mean clock arrival at the port
-registers and assume a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. They are
-listed in *Poyang-VAF specification*, section Timing budget, and the ports and
-registers in *Poyang-VAF interface*.
+ends. Its outline is an L whose northeast notch holds the index-fetch block:
+a 174.15 um square bounding box with a 100.44 um notch, which leaves arms
+73.71 um wide and 20,240 um² of L. The outline was fixed at RTL freeze. The
+placement rows stop one row (0.27 um) short of the south and north edges and of
+the notch's lower edge, so that no shape of the layout lies outside the L. The
+line request and fill ports face the L2 crossbar on the south edge, the shader
+input port is on the west edge, and the index and AHB ports are on the notch's
+inner edges. The pins on the notch's edges stand 0.1 um inside the L, and the
+abstract leaves each one's track open from the pin to the edge. Port budgets
+count from the mean clock arrival at the port registers and assume a
+``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. They are listed in *Poyang-VAF
+specification*, section Timing budget, and the ports and registers in
+*Poyang-VAF interface*.
 
 
 L2 crossbar
@@ -100,7 +104,93 @@ low for a fixed number of edges, given in *Poyang-VAF specification*, section
 Reset synchronizers and timing.
 
 In functional use ``scan_en`` and ``scan_mode`` are held at 0. The 16 scan chains
-run at 100 MHz, with a 4 ns budget on every scan port.
+shift at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and every core and
+scan port then has a 4 ns budget against ``clk`` (``ahb_`` ports against
+``hclk``), counted from the mean clock arrival like the functional budgets.
+Time the scan ports in that mode with the scan shift models,
+``vaf_scan_shift_SS.lib`` and ``vaf_scan_shift_FF.lib``, and the
+``scan_shift.sdc`` view. The functional models cut the scan ports and hold
+``scan_en`` at 0, so they cannot stand in for them.
+
+Clock insertion
+---------------
+
+``clk`` reaches 11,251 flip-flops, one lockup latch and the read and write
+clocks of the nine register files. ``hclk`` reaches 103 flip-flops and one
+lockup latch. The table gives the rising-edge arrival at these pins on the
+final layout (run final-4), measured by ``make clock-figures`` (run
+clock-figures-2) with the extracted wires, one corner at a time. Each figure
+lies midway between the early and late arrival under the 5% OCV derate, and
+counts from the clock edge at the input of the ``BUFx4_ASAP7_75t_R`` driver
+that the budgets assume. The port skew is the spread of the 1,004 ``clk`` and
+79 ``hclk`` port registers, and the offset is the farthest that one of them
+lies from the mean. Balance your clock pins on the mean, since the port
+budgets count from it.
+
+.. list-table:: Clock insertion on final-4 (ps), run clock-figures-2
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Least
+     - Mean
+     - Greatest
+     - Port skew
+     - Port offset
+   * - ``clk``
+     - SS
+     - 322.1
+     - 341.2
+     - 406.0
+     - 31.0
+     - +22.9
+   * - ``clk``
+     - TT
+     - 230.9
+     - 246.3
+     - 288.4
+     - 25.3
+     - +18.4
+   * - ``clk``
+     - FF
+     - 179.1
+     - 191.4
+     - 221.0
+     - 22.8
+     - +16.6
+   * - ``hclk``
+     - SS
+     - 153.3
+     - 154.0
+     - 154.4
+     - 1.1
+     - -0.7
+   * - ``hclk``
+     - TT
+     - 107.3
+     - 107.8
+     - 108.2
+     - 0.9
+     - -0.5
+   * - ``hclk``
+     - FF
+     - 81.0
+     - 81.4
+     - 81.8
+     - 0.8
+     - -0.4
+
+The greatest ``clk`` arrival is at a register file's read clock, whose load
+comes from a typical-only view, so that column is an estimate. The flip-flops
+alone end at 364.0 ps at SS, 264.6 ps at TT and 208.0 ps at FF.
+
+The timing models carry this latency in their arcs. Each clock-to-output arc
+runs from the clock port through the tree, and each setup and hold arc is
+taken against the clock at the port, so don't add the block's insertion as a
+clock latency in your constraints. The clock pins carry the least and greatest
+insertion from the port as ``min_clock_tree_path`` and
+``max_clock_tree_path``, for ``clk`` 399.2 ps at SS, 284.2 ps at TT and 218.3
+ps at FF.
 
 
 Power and bumps
@@ -123,54 +213,95 @@ bounding box, with the rail given for the bump nearest that corner.
    * - Pad
      - 20 um
    * - Array offset (x, y) and rail of the first bump
-     - (10, 10) um and VDD in the first placement run, final at RTL freeze
+     - (10, 10) um, VDD
    * - Bumps over the L, per rail
-     - 6 VDD and 6 VSS in the first placement run, final at RTL freeze
+     - 6 VDD and 6 VSS
 
-The flow's power-grid stage chooses the offset by the rule of
-*Poyang-VAF specification*, section Power grid and bumps, and writes it with the
-list of bumps per rail into the record of its run in ``runs/``. The two rows
-above are taken again from that record once the outline is fixed at RTL freeze.
+The floorplan stage chooses the offset by the rule of *Poyang-VAF
+specification*, section Power grid and bumps, and logs it with the bumps of
+each rail. The values above are those of the frozen outline, logged by the
+floorplan stage of run final-4::
+
+    power grid: bump offset 10.0 um, 10.0 um, VDD first at column 0
+    power grid: VDD has 6 bumps over the L: (10.0, 10.0), (10.0, 110.0), (60.0, 60.0), (60.0, 160.0), (110.0, 10.0), (160.0, 60.0)
+    power grid: VSS has 6 bumps over the L: (10.0, 60.0), (10.0, 160.0), (60.0, 10.0), (60.0, 110.0), (110.0, 60.0), (160.0, 10.0)
+
+Each bump feeds the M9 straps of its rail under its pad, and ``signoff/bumps.toml``
+lists these feed points for the drop analysis.
 
 The block must meet 3% static drop per rail at 1.25 times its peak-workload
-power, measured from its bumps. The early estimate of the first placement run
-gave 2.08% on VDD and 1.99% on VSS against the 2.4% that sign-off allows at the
-peak-workload power. The sign-off figure goes into *Poyang-VAF specification*,
-section Figures from runs, from the record of the sign-off run. The drop in the
-package and in the chip's own grid adds to it and is not part of this figure.
-The block uses M8 and M9 for its straps and every layer below for signals, so no
-chip wiring may pass over it.
+power, measured from its bumps, which is 2.4% at the peak-workload power. The
+sign-off run signoff-7 measured 0.58% on VDD and 0.56% on VSS at 28.9 mW
+(TT, peak workload). The drop in the package and in the chip's own grid adds
+to it and is not part of this figure. The block uses M8 and M9 for its straps
+and every layer below for signals, so no chip wiring may pass over it. The bump
+layer above M9 is left open in the abstract for the chip's bumps.
 
 
 Hand-off views
 ==============
 
-``make views`` builds the views below from the final routed database.
+``make final`` builds the layout, and ``make views`` then writes the views below
+from the final routed database and checks them with ``make check-views``. Each
+timing view is written in a session of its own, with one corner and one mode
+loaded, and from the SPEF that you receive.
 
-.. list-table:: Views
+.. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 24 60
 
    * - View
-     - Content
+     - File in ``build/``
+     - Built from, and known limits
    * - GDS
-     - the layout merged with the kit's cells. The SRAM macros have no layout in
-       the kit and stand as black boxes.
+     - ``gds/vaf.gds``
+     - the final DEF merged with the kit's cell layouts. The register files
+       have no layout in the kit and stand as empty cells of their size.
    * - LEF
-     - the L outline, pins and obstructions
-   * - Liberty
-     - one timing model for each corner, each written in a session with that
-       corner alone and from constraints without a driving cell
+     - ``views/vaf.lef``
+     - the final DEF, by ``flow/abstract.py``. The outline is the L on the
+       ``OVERLAP`` layer. Obstructions cover the L on M1 to M9 and V1 to V9,
+       apart from each signal pin's track out to its edge and the M9 supply
+       straps, which are the ``VDD`` and ``VSS`` pins. The kit's technology
+       LEF leaves its ``OVERLAP`` layer commented out, so read
+       ``views/tech_overlap.lef``, a run-time copy with the layer declared,
+       in its place. The pins carry no antenna figures.
    * - Netlist
-     - the final Verilog netlist with the scan chains stitched
+     - ``views/vaf.v``
+     - the final database, with the 16 scan chains stitched.
    * - SPEF
-     - the extracted parasitics
+     - ``views/vaf.spef``
+     - the final wires, extracted with the kit's RC rules. The sign-off
+       extracts on its own, and its slack differs by a few picoseconds.
+   * - Liberty
+     - ``views/vaf_SS.lib``, ``vaf_TT.lib``, ``vaf_FF.lib``
+     - the functional mode at each corner, from the SPEF and the constraints
+       without the input driving cells, so that the arcs start at the ports.
+       ``hresetn`` has setup and hold arcs against ``hclk``. The models leave
+       out clock uncertainty and the path exceptions that name a ``-through``
+       or ``-to`` point, and the register files' paths rest on their
+       typical-only view, so those arcs are estimates. The ``mbist`` mode has
+       the functional mode's clocks and budgets and no model of its own.
+   * - Liberty, scan shift
+     - ``views/vaf_scan_shift_SS.lib``, ``vaf_scan_shift_FF.lib``
+     - the scan shift mode at the two sign-off corners, built in the same way.
    * - SDC
-     - one constraint file for each mode (``func``, ``scan_shift``,
-       ``mbist``)
+     - ``views/sdc/func.sdc``, ``mbist.sdc``, ``scan_shift.sdc``
+     - the project's constraints of each mode, written out by the timer on the
+       final layout at SS as plain commands and numbers. Each port budget is a
+       number against its clock with ``-reference_pin`` on the clock pin of the
+       register nearest the mean arrival, which your timer computes from the
+       netlist and SPEF at every corner.
    * - IR map
-     - the static drop of each rail against the bump plan, as a picture and a
-       table of the worst points
+     - ``runs/ir_VDD.png``, ``ir_VSS.png``, ``ir_worst.csv``
+     - the sign-off's static drop of each rail against the bump plan, drawn
+       by ``make check-ir-map``.
 
-The macros have a typical-only timing abstract, so timing near them in every
-view is an estimate.
+``make check-views`` holds the views to the layout. It matches the pins of
+every model to the abstract, requires the interface arcs at every corner in
+the order FF < TT < SS, holds the abstract and the GDS to the L, reads the
+abstract into OpenROAD, and times each mode's SDC at SS and FF with the
+netlist and SPEF, once in the layout timer and once in plain OpenSTA. The
+figures of that last check are listed in the run record of the views. A slow
+model passed off as the fast one, and the layout tool's own abstract of the
+bounding box, both fail it.

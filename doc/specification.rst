@@ -635,7 +635,10 @@ Floorplan
 The outline is an L, a square bounding box less its northeast third, where the
 index-fetch block sits. Utilization is counted as cells and macros over the area
 of the L, not of the box. Every edge lies on the 0.27 um row grid and thus on the
-0.054 um site grid.
+0.054 um site grid. The rows stop one row short of every horizontal edge: a row
+on the edge would put its supply rail, and the cells' own gate and fin shapes,
+up to 23 nm outside the outline. The banks stand on the die's south edge below
+the first row.
 
 The floorplan stage sizes the L from the synthesized netlist, with every
 flip-flop counted at the size of its scan flip-flop. The L must hold cells and
@@ -1022,30 +1025,30 @@ from the record of its run in ``runs/`` once that run has been made.
      - RTL freeze (commit 0883b5d)
      - 174.15 um, 100.44 um, 73.71 um, 20,240 um², 51.9% at the floorplan
    * - Bump offset and bumps per rail
-     - first placement run
-     - (10, 10) um, 6 VDD and 6 VSS
+     - floorplan stage of final-4
+     - (10, 10) um, VDD first, 6 VDD and 6 VSS
    * - Early drop estimate per rail, against 2.4%
      - first placement run
      - 2.08% VDD, 1.99% VSS
    * - Peak-workload power and drop per rail
-     - whole sign-off of the final layout (signoff-3)
-     - 28.9 mW at TT, 0.57% VDD (3.99 mV), 0.56% VSS (3.92 mV)
+     - whole sign-off of final-4 (signoff-7)
+     - 28.9 mW at TT, 0.58% VDD (4.05 mV), 0.56% VSS (3.92 mV)
    * - Worst setup slack at SS per mode
-     - whole sign-off of the final layout (signoff-3)
-     - +33.7 ps func and mbist, +689 ps scan_shift
+     - whole sign-off of final-4 (signoff-7)
+     - +38.0 ps func and mbist, +690 ps scan_shift
    * - Worst hold slack at FF
-     - whole sign-off of the final layout (signoff-3)
-     - +13.1 ps
+     - whole sign-off of final-4 (signoff-7)
+     - +12.5 ps
    * - Port registers from the mean clock arrival at SS
-     - whole sign-off of the final layout (signoff-3)
-     - 14.8 ps on ``clk``, 0.6 ps on ``hclk``
+     - whole sign-off of final-4 (signoff-7)
+     - 20.2 ps on ``clk``, 0.6 ps on ``hclk``
    * - Scan chain lengths
      - scan shift simulation of the final netlist
      - 16 chains of 709 or 710 flip-flops
    * - Least hold and setup margin of the ``hresetn`` release at the
        raw-reset registers, as an AHB input
-     - ``make check-reset-release`` on final-3
-     - +9.0 ps hold at FF, +1,161.4 ps setup at SS
+     - ``make check-reset-release`` on final-4
+     - +10.7 ps hold at FF, +1,147.5 ps setup at SS
    * - Attributes per cycle
      - ``test=workload``
      - 2.000

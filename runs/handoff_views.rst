@@ -1,0 +1,145 @@
+================
+Hand-off views
+================
+
+``make views`` was run on the final-3 layout at commit 4963265 (views-1) and
+its output read as an integrator would read it. Three views could not be used
+as delivered: the abstract blocked the notch, the SDC files sourced project
+files and the sign-off command's own Tcl library by path, and the timing models had
+been written by a timer that saw no wires. Only the functional mode had a
+model. This record covers the fixes and run views-2, which wrote and checked
+the views of the layout of run final-4 at commit b20ee9f.
+
+Abstract and outline
+--------------------
+
+The abstract came from the layout tool's own writer. It gave the bounding box
+as one obstruction on every layer from the wells to the bump layer, reaching
+23 nm below the origin and above the top edge::
+
+    SIZE 174.15 BY 174.15 ;
+    LAYER M4 ;
+     RECT  0 -0.023 174.15 174.173 ;
+
+The notch was blocked, and the index and AHB pins on the notch's inner edges,
+which stand 0.1 um inside the L, lay under the obstruction. The 23 nm were
+real. A check of the GDS against the L found shapes outside the outline on 17
+layers, from the M1 and M2 rails and the cells' own gate, fin and contact
+shapes of the first and last row to the M5 straps and their fill. The rows
+began on the die's south edge and ended on its north edge, and a row edge
+carries a supply rail centred on it.
+
+The floorplan now stops the core one row short of the south and north edges,
+as it already did at the notch's lower edge. The banks stand on the die's
+south edge below the first row, where ``place_macro`` refuses them, so
+``flow/macros.tcl`` places them in the database at the same places. Run
+final-4 rebuilt the layout from the floorplan. It routed with 15 router
+markers, which the ECO stage cleared, and ends at setup +30.2 ps and hold
++13.0 ps in the flow's own timing, against +25.1 ps and +13.8 ps on final-3.
+
+``flow/abstract.py`` writes the abstract from the final DEF. The outline is
+the L on the ``OVERLAP`` layer, in two rectangles. Each routing and cut layer
+from M1 to M9 is obstructed over the L, apart from each signal pin and its
+track out to the nearest edge, widened by the layer's spacing, and the M9
+straps, which are the ``VDD`` and ``VSS`` pins. The bump layer is left open.
+The kit's technology LEF has its ``OVERLAP`` layer commented out, and OpenROAD
+then drops the whole obstruction section with ``undefined layer (OVERLAP)``.
+``make views`` therefore writes a run-time copy with the layer declared.
+
+``checks/abstract.py`` holds the abstract to the DEF's outline and the GDS to
+the L. On views-2::
+
+    abstract check: M8 blocks 99.9% of the L
+    abstract check: M9 blocks 40.7% of the L
+    abstract check: 0 instances of the layout reach past the outline's interior
+    abstract check: PASS, build/views/vaf.lef follows the L
+    abstract read: OVERLAP obstruction in 2 rectangles
+    abstract read: PASS
+
+On the layout tool's own abstract, which ``make views`` still writes for this
+purpose, the check fails, as it must::
+
+    abstract check: no OVERLAP layer gives the outline
+    abstract check: M4 obstruction reaches outside the outline to (73710,73710;174150,174150)
+    abstract check: 1039 pin shapes can't be reached, first ['ahb_haddr[0] on M4 lies under an obstruction', ...]
+
+On the GDS of final-3 it listed shapes outside the outline on 17 layers and a
+bounding box of (0,-0.023;174.15,174.173).
+
+Timing models
+-------------
+
+``flow/views.tcl`` had extracted the layout but never handed the extraction to
+the timer. The models of views-1 matched a timer with no wires: at SS, the
+``clk`` tree arc read 213.4 ps against 319.7 ps with the wires, and ``clk`` to
+``req_valid`` 320.0 ps against 570.9 ps (see the record of clock insertion).
+``flow/views_extract.tcl`` now writes the netlist and SPEF once, and every
+model session reads that SPEF. ``flow/view_parasitics.tcl`` stops the session
+unless every driver with a load is annotated. On final-4 only 26 unused adder
+outputs are left without parasitics. The scan shift mode gets models at SS
+and FF, and the functional mode keeps its three corners. ``make check-views``
+requires arcs on all 16 scan inputs and outputs, ordered FF < SS.
+
+Constraints
+-----------
+
+``flow/view_constraints.tcl`` reads each mode's constraints on the final
+layout with the hand-off SPEF at SS and writes them with ``write_sdc``. Clocks,
+uncertainty, case analysis and exceptions come out as plain commands, and each
+port budget as a number against its clock with ``-reference_pin`` on the clock
+pin of the register nearest the mean arrival::
+
+    set_input_delay 1100.000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb_slave.u_refusal_sync.first_stage$_DFF_P_/CLK}] [get_ports {ahb_haddr[0]}]
+
+``make check-views`` then times every mode at SS and FF with the hand-off
+netlist and SPEF three ways: with the project's constraints in the layout
+timer, with the hand-off SDC in the layout timer, and with the hand-off SDC in
+plain OpenSTA 3.1.0 with the kit's Liberty. Either timer fails the check when
+it warns on the SDC.
+
+.. table:: Worst slack in ps, views-2 on final-4
+
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+   Mode        Corner  Setup, project   Setup, hand-off  Setup, plain     Hold, project   Hold, hand-off  Hold, plain
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+   func        SS      21.36            21.36            28.09            38.95           38.95           38.85
+   func        FF      219.85           219.61           219.61           13.03           13.03           13.04
+   mbist       SS      21.36            21.36            28.09            38.95           38.95           38.85
+   mbist       FF      219.85           219.61           219.61           13.03           13.03           13.04
+   scan_shift  SS      684.30           684.30           684.32           38.95           38.95           39.96
+   scan_shift  FF      823.77           823.77           823.77           13.03           13.03           15.41
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+
+At SS the hand-off SDC gives the project's figures exactly. At FF the
+project's constraints choose the register nearest the FF mean, which differs
+from the one chosen at SS, and setup moves by 0.24 ps. The check allows 0.5 ps
+for this. The plain timer is not compared, because its delay calculation
+differs from the layout timer's. On the worst setup path at SS (``req_ready``
+to ``u_request_queue.head_slot[2]``) both timers see the same cells, loads and
+reference latency, but the ``OA332x1`` before the endpoint takes 84.45 ps in
+the layout timer and 78.04 ps in OpenSTA, which accounts for the 6.7 ps. The
+netlist also holds the taps, fillers and decaps, which OpenSTA reads as black
+boxes with a warning.
+
+A hand-off SDC with one more line for a port that doesn't exist made OpenSTA
+warn ``port 'idx_no_such_port' not found`` and the layout timer warn
+``[WARNING STA-0366]``, and the check's test on those warnings caught both.
+
+The flow's final figures differ from these. The ECO stage reads its
+constraints before the routed database has any wires, so its port budgets
+count from a register chosen on a timer without wires, whose SS arrival with
+the wires is 357.1 ps where the register chosen with the wires has 365.9 ps.
+Its final line reads setup +30.2 ps at SS, where the single-corner session
+above gives +21.36 ps on the same path. Extracting before the constraints are
+read does not serve the ECO stage: with several scenes defined after the
+extraction, the fast scenes lose the wires (hold -18.9 ps in func at FF in a
+trial session). The sign-off, with its own extraction and delay calculation,
+gives +38.0 ps on that path (run signoff-7, below the README's table).
+
+Not checked
+-----------
+
+The abstract's pins carry no antenna figures. The ``mbist`` mode has no timing
+model. The models leave out clock uncertainty and the path exceptions that
+name a ``-through`` or ``-to`` point, as the timer warns when it writes them.
+No top-level run has read the views.

@@ -8,38 +8,54 @@ in index order as FP32 vectors on the shader input port. The block is flat,
 built in the ASAP7 kit at 943 ps (1.06 GHz) with two unpack lanes
 (`LANES` = 2), on an L-shaped outline whose notch holds the index-fetch block.
 
-![Routed layout](runs/layout.png)
+![Floorplan of the final layout, run final-4](runs/layout.png)
 
-**The block is signed off.** The whole run signoff-3 of `signoff run
-signoff/vaf.toml` ended in SIGNOFF PASS at commit 3d1a2e3, on the layout of
-run final-3, which `make final` builds from that commit. The release run
-signoff-4 (`--release`) passed on the same layout, and `make signoff` at
-commit f33c4c1 (signoff-5, sign-off version 1.6d) passed again with the same
-figures and the own checks. The release run signoff-6 passed at commit 8f66595,
-after which only documents changed. The figures below come from signoff-3 unless the
-last column names another, and `runs/` holds the records. Known weaknesses
-that no check fails are listed under [Notes](#notes).
+**Release 1.0.** This is release 1.0 of the block, signed off on the layout of
+run final-4, which `make final` builds from this commit. The whole run
+signoff-7 (`make signoff` at commit b20ee9f, sign-off version 1.6d) gave
+SIGNOFF PASS and every own check passed. Later commits change only scripts
+outside the layout flow, checks and documents. The figures below come from
+signoff-7 unless the last column names another run, and `runs/` holds the
+records. Known weaknesses that no check fails are listed under
+[Notes](#notes).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, every mode | +33.7 ps in func and mbist, +689 ps in scan_shift, TNS 0 | signoff-3, slack |
-| Hold at SS and FF, every mode | +34.9 ps at SS, +13.1 ps at FF | signoff-3, slack |
-| Port registers near the mean clock arrival | within 14.8 ps on `clk` (limit 47.2 ps), 0.6 ps on `hclk` | signoff-3, clocks |
-| SLVT at most 35% of cells | 5.9% of 59,352 final cells | `make check-slvt`, final-3 |
-| Port budgets: fill 520 ps, index 330 ps, request 380 ps, shader 470 ps, AHB 1.1 ns on `hclk` | set from the mean clock arrival in every mode | signoff-3, sdc |
-| Static drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | 0.57% on VDD, 0.56% on VSS at peak-workload power (28.9 mW at TT) | signoff-3, ir and power |
-| Two attributes per cycle without bank conflicts | 2.000 | signoff-3, bench `test=workload` |
-| Resident-line latency at most 15 cycles | 14 | signoff-3, bench `test=latency` |
-| Starting utilization 52% of the L | 51.9% (174.15 um box, 100.44 um notch, 20,240 um² L) | place-1 |
-| About 50,000 placed cells | 51,561 placed, 46,729 synthesized, 59,352 final | final-3 |
-| MBIST passes in simulation of the final netlist | passes on the synthesized and final netlists, and flags a stuck bit in all nine macros | signoff-3, gatesim |
-| Balanced scan chains | 16 chains of 709 or 710 flip-flops, each shifted in simulation | `make check-scan-shift`, final-3 |
-| Coverage of lines and branches at least 90% | 100% and 100% | signoff-3, coverage |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, every mode | +38.0 ps in func and mbist, +690 ps in scan_shift, TNS 0 | signoff-7, slack |
+| Hold at SS and FF, every mode | +38.3 ps at SS, +12.5 ps at FF | signoff-7, slack |
+| Port registers near the mean clock arrival | within 20.2 ps on `clk` (limit 47.2 ps), 0.6 ps on `hclk` | signoff-7, clocks |
+| SLVT at most 35% of cells | 6.95% of 58,531 final cells | `make check-slvt` after signoff-7 |
+| Port budgets: fill 520 ps, index 330 ps, request 380 ps, shader 470 ps, AHB 1.1 ns on `hclk` | set from the mean clock arrival in every mode | signoff-7, sdc |
+| Static drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | 0.58% on VDD, 0.56% on VSS at peak-workload power (28.9 mW at TT) | signoff-7, ir and power |
+| Two attributes per cycle without bank conflicts (goal `bench_attributes_per_cycle`) | 2.000 | signoff-7, goals and bench `test=workload` |
+| Resident-line latency at most 15 cycles (goal `bench_max_resident_latency_cycles`) | 14 | signoff-7, goals and bench `test=latency` |
+| Outline fixed at RTL freeze, bounding box at most 30,328.3 um² (goal `die_area_um2`) | 30,328 um² (174.15 um box, 100.44 um notch, 20,240 um² L) | signoff-7, goals |
+| Starting utilization 52% of the L | 51.9% | place-1 |
+| About 50,000 placed cells | 51,657 placed, 46,729 synthesized, 58,531 final | final-4, census-2 |
+| MBIST passes in simulation of the final netlist | passes on the synthesized and final netlists, and flags a stuck bit in all nine macros | signoff-7, gatesim |
+| Balanced scan chains | 16 chains of 709 or 710 flip-flops, each shifted in simulation | `make check-scan-shift` after signoff-7 |
+| Coverage of lines and branches at least 90% | 100% and 100% | signoff-7, coverage |
+
+## Hand-off
+
+`make final` builds the layout and `make views` writes the views into
+`build/`, then checks them (`make check-views`). `doc/integration.rst` lists
+each view with what it is built from and its known limits.
+
+| View | File |
+|---|---|
+| GDS | `build/gds/vaf.gds` |
+| LEF abstract of the L, and the technology LEF with its `OVERLAP` layer | `build/views/vaf.lef`, `build/views/tech_overlap.lef` |
+| Liberty, functional mode at SS, TT and FF | `build/views/vaf_SS.lib`, `vaf_TT.lib`, `vaf_FF.lib` |
+| Liberty, scan shift at SS and FF | `build/views/vaf_scan_shift_SS.lib`, `vaf_scan_shift_FF.lib` |
+| Netlist and parasitics | `build/views/vaf.v`, `build/views/vaf.spef` |
+| Constraints of each mode | `build/views/sdc/func.sdc`, `mbist.sdc`, `scan_shift.sdc` |
+| Drop map against the bump plan | `runs/ir_VDD.png`, `runs/ir_VSS.png`, `runs/ir_worst.csv` |
 
 ## Building
 
 You need the installed synthesis, place-and-route, simulation and equivalence
-tools described in `tools/README.rst`, OpenROAD, KLayout, Verilator,
+tools described in `tools/README.rst`, OpenROAD with OpenSTA, KLayout, Verilator,
 SymbiYosys with Yices and the Yosys and ABC that it runs, Python 3.11, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff`
 command, which judges the design. Results go to `build/`,
@@ -51,7 +67,8 @@ inputs changes.
 | `make ci` | the test command of CI: model tests, the formal proofs, the bench with coverage and mutants through the sign-off, the flow through placement, the placed-design checks in every mode, equivalence of the placed netlist, the early sign-off and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with the grid and scan swap, placement with scan stitching |
 | `make final` | clock trees, routing, ECO, GDS and the layout picture |
-| `make views` | hand-off views: LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode, then `make check-views`, which matches the views' pins to the LEF and requires interface arcs at every corner, ordered FF < TT < SS |
+| `make views` | the hand-off views, then `make check-views`, which holds the abstract and GDS to the L, matches the models' pins to the abstract, requires their arcs in the order FF < TT < SS, and times each mode's SDC in the layout timer and in OpenSTA |
+| `make clock-figures`, `make hold-census` | clock insertion at the registers by corner, and the hold buffers by stage, kind and endpoint |
 | `make check-formal` | the open-vertex, request-row and stride-edge proofs, each with a case that must fail |
 | `make own-checks` | scan shift, four-state simulation of the RTL and the final netlist, reset release timing, drop map and SLVT share |
 | `make signoff` | the whole sign-off run on the final layout, then the own checks on its results |
@@ -91,9 +108,9 @@ Nothing is pending in the sign-off. These limits of the evidence remain:
   that an address phase in the first cycle after the fabric reset is kept. The
   sign-off lists this crossing with its reason and doesn't verify it. `make
   check-reset-release` times the release at those flip-flops as an AHB input
-  (0 to 1.1 ns after the mean `hclk` arrival): the least margin is +9.0 ps of
-  hold at FF. The hand-off Liberty carries setup and hold arcs for `hresetn`
-  against `hclk`, written with that window, so the top can check the
+  (0 to 1.1 ns after the mean `hclk` arrival): the least margin is +10.7 ps of
+  hold at FF on final-4. The hand-off Liberty carries setup and hold arcs for
+  `hresetn` against `hclk`, written with that window, so the top can check the
   release.
 - **Request queue rows.** Synthesis warns that the request queue's row reads
   could pass the last of its seven rows. `make check-request-rows` proves by
@@ -106,6 +123,21 @@ Nothing is pending in the sign-off. These limits of the evidence remain:
   reset.
 - **Estimates.** The register files have typical-only Liberty views, so
   timing, power and drop at their pins are estimates, derated 10%.
+- **Hand-off views.** The written SDC gives the project's figures in the
+  layout timer, to 0.24 ps at FF. Plain OpenSTA reads it with the netlist and
+  SPEF and gives up to 6.7 ps more setup slack at SS, from its delay
+  calculation on one `OA332x1` arc of the worst path. The abstract's pins carry
+  no antenna figures, the `mbist` mode has no timing model, and the models
+  leave out clock uncertainty and the exceptions that name `-through` or
+  `-to` points. No top-level run has read the views.
+- **Flow figures on port paths.** The ECO stage reads its constraints before
+  the routed database has wires, so its port budgets count from a register
+  chosen without them. Its final setup figure, +30.2 ps, is 8.8 ps above what
+  the same timer gives with the register chosen with the wires. The sign-off
+  chooses with the wires and is the judge.
+- **Hold buffers.** 5,977 hold buffers, a tenth of the cells and 3.3% of the
+  power, mostly on scan inputs and behind `fill_data`. A recovery is
+  estimated in `runs/hold_repair.rst` and not made.
 - **Run time.** A whole sign-off run takes about an hour, most of it in the
   port audit of the `clocks` check.
 - **`LANES` = 3** is not built. Elaboration stops for any value above 2.
