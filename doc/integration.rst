@@ -109,8 +109,8 @@ scan port then has a 4 ns budget against ``clk`` (``ahb_`` ports against
 ``hclk``), counted from the mean clock arrival like the functional budgets.
 Time the scan ports in that mode with the scan shift models,
 ``vaf_scan_shift_SS.lib`` and ``vaf_scan_shift_FF.lib``, and the
-``scan_shift.sdc`` view. The functional models cut the scan ports and hold
-``scan_en`` at 0, so they cannot stand in for them.
+``scan_shift.sdc`` view. The functional models hold ``scan_en`` at 0 and
+carry no arcs on the scan inputs, so they cannot stand in for them.
 
 Clock insertion
 ---------------
@@ -256,7 +256,7 @@ loaded, and from the SPEF that you receive.
    * - GDS
      - ``gds/vaf.gds``
      - the final DEF merged with the kit's cell layouts. The register files
-       have no layout in the kit and stand as empty cells of their size.
+       have no layout in the kit and stand as empty cells (black boxes).
    * - LEF
      - ``views/vaf.lef``
      - the final DEF, by ``flow/abstract.py``. The outline is the L on the

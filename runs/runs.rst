@@ -165,3 +165,12 @@ without taps, fill and decap.
      - 0
      - 9,055
      - ``whole_signoff.rst``
+   * - signoff-8
+     - release 1.0: ``make signoff`` and ``make views`` from a clean clone
+     - +38.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 9,055
+     - ``release.rst``

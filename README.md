@@ -10,11 +10,15 @@ built in the ASAP7 kit at 943 ps (1.06 GHz) with two unpack lanes
 
 ![Floorplan of the final layout, run final-4](runs/layout.png)
 
-**Release 1.0.** This is release 1.0 of the block, signed off on the layout of
-run final-4, which `make final` builds from this commit. The whole run
-signoff-7 (`make signoff` at commit b20ee9f, sign-off version 1.6d) gave
-SIGNOFF PASS and every own check passed. Later commits change only scripts
-outside the layout flow, checks and documents. The figures below come from
+**Release 1.0.** Release 1.0 is commit 3a863a4, signed off on the layout of
+run final-4, which `make final` builds from it. The whole run signoff-7
+(`make signoff` at commit b20ee9f, sign-off version 1.6d) gave SIGNOFF PASS
+and every own check passed, and only scripts outside the layout flow, checks
+and documents changed between the two commits. Run signoff-8, `make signoff`
+and `make views` from a clean clone of 3a863a4, rebuilt the same layout and
+views byte for byte, gave SIGNOFF PASS with the lock compared and every figure
+below, and passed the own checks and `make check-views` (`runs/release.rst`).
+Later commits add only records and documents. The figures below come from
 signoff-7 unless the last column names another run, and `runs/` holds the
 records. Known weaknesses that no check fails are listed under
 [Notes](#notes).
