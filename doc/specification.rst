@@ -635,10 +635,10 @@ Floorplan
 The outline is an L, a square bounding box less its northeast third, where the
 index-fetch block sits. Utilization is counted as cells and macros over the area
 of the L, not of the box. Every edge lies on the 0.27 um row grid and thus on the
-0.054 um site grid. The rows stop one row short of every horizontal edge: a row
-on the edge would put its supply rail, and the cells' own gate and fin shapes,
-up to 23 nm outside the outline. The banks stand on the die's south edge below
-the first row.
+0.054 um site grid. The rows stop one row short of every horizontal edge,
+because a row on the edge would put its supply rail and the cells' own gate and
+local interconnect shapes up to 23 nm outside the outline. The banks stand on
+the die's south edge below the first row.
 
 The floorplan stage sizes the L from the synthesized netlist, with every
 flip-flop counted at the size of its scan flip-flop. The L must hold cells and

@@ -24,10 +24,12 @@ as one obstruction on every layer from the wells to the bump layer, reaching
 The notch was blocked, and the index and AHB pins on the notch's inner edges,
 which stand 0.1 um inside the L, lay under the obstruction. The 23 nm were
 real. A check of the GDS against the L found shapes outside the outline on 17
-layers, from the M1 and M2 rails and the cells' own gate, fin and contact
-shapes of the first and last row to the M5 straps and their fill. The rows
-began on the die's south edge and ended on its north edge, and a row edge
-carries a supply rail centred on it.
+layers and pin layers: the gate, gate-cut, local interconnect and V0 shapes of
+the cells in the first and last row, the M1 and M2 rails with their V1 and V2
+vias, the ends of the M5 straps with the M3 and M4 patches and vias beneath
+them, and the ends of the M9 straps. The rows began on the die's south edge
+and ended on its north edge, and a row edge carries a supply rail centred on
+it.
 
 The floorplan now stops the core one row short of the south and north edges,
 as it already did at the notch's lower edge. The banks stand on the die's
