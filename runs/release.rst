@@ -59,6 +59,20 @@ for this run too.
    Die area (goal)                  30,328 um²             same
    ===============================  =====================  ==============
 
+Release bars
+------------
+
+Run signoff-9, ``signoff run signoff/vaf.toml --release`` on the same build of
+the clean clone, applied the release bars and passed in 64 minutes. Its
+figures equal signoff-8's apart from the RTL simulation time (7.0 s)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        54 of 54 items passed, 549 s
+    PASS  clocks       24 of 24 items passed, 3782 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaf: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Not covered: the run is on the release commit's own layout and views, and no
 top-level design has read the views. The drc deck ran on 65 of the die's 324
 windows, as in every run.

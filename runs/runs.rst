@@ -174,3 +174,12 @@ without taps, fill and decap.
      - 0
      - 9,055
      - ``release.rst``
+   * - signoff-9
+     - release 1.0 with ``--release``, same build
+     - +38.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 9,055
+     - ``release.rst``

@@ -17,7 +17,8 @@ and every own check passed, and only scripts outside the layout flow, checks
 and documents changed between the two commits. Run signoff-8, `make signoff`
 and `make views` from a clean clone of 3a863a4, rebuilt the same layout and
 views byte for byte, gave SIGNOFF PASS with the lock compared and every figure
-below, and passed the own checks and `make check-views` (`runs/release.rst`).
+below, and passed the own checks and `make check-views`. The release run
+signoff-9 (`--release`) on that build passed too (`runs/release.rst`).
 Later commits add only records and documents. The figures below come from
 signoff-7 unless the last column names another run, and `runs/` holds the
 records. Known weaknesses that no check fails are listed under
