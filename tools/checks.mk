@@ -4,7 +4,7 @@ POPPY ?= poppy
 CHECKS_PYTHON ?= $(PYTHON_EXE)
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_NETLIST ?= build/eco/final.v
-SCAN_CHAINS ?= build/place/scan_chains.txt
+SCAN_CHAINS ?= build/cts/scan_chains.txt
 SCAN_SEED ?= 1
 FOUR_STATE_SEED ?= 1
 FOUR_STATE_OPTIONS ?=
@@ -17,7 +17,8 @@ FINAL_DEF ?= build/eco/final.def
 .PHONY: own-checks check-scan-shift check-four-state check-four-state-netlist check-reset-release check-ir-map \
 	check-slvt
 
-own-checks: check-scan-shift check-four-state check-four-state-netlist check-reset-release check-ir-map check-slvt
+own-checks: check-scan-shift check-four-state check-four-state-netlist check-reset-release check-ir-map check-slvt \
+	hold-census
 	@echo "own checks: every check passed"
 
 # Shift through every chain of the final netlist with the kit's cell models, timing off
