@@ -10,7 +10,8 @@ PYTHON_EXE ?= python3
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture cts route eco gds final views check-views clock-figures hold-census signoff \
+.PHONY: all synth floorplan place picture cts route eco gds final views check-views clock-figures hold-census \
+	hold-correlation signoff \
 	model clean FORCE
 .DELETE_ON_ERROR:
 all: final
@@ -55,7 +56,7 @@ signoff/bumps.toml: build/floorplan/bumps.toml
 	cp $< $@
 
 # Placement: global placement, scan stitch, repair, timing by mode and the drop estimate
-build/place/inputs.hash: build/floorplan/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+build/place/inputs.hash: build/floorplan/floorplan.odb $(LAYOUT_COMMON) flow/dont_use.tcl tools/hold_repair.tcl flow/place.tcl flow/scan_stitch.tcl \
 		flow/timing_report.tcl flow/ir_estimate.tcl FORCE
 	$(call hash_inputs,$(LAYOUT_VERSION))
 
@@ -75,7 +76,8 @@ build/place/placed.png: build/place/placed.odb
 picture: build/place/placed.png
 
 # Clock trees: trees, constraints read against them, setup and hold repair
-build/cts/inputs.hash: build/place/placed.odb $(LAYOUT_COMMON) flow/scenes.tcl flow/cts.tcl flow/port_registers.tcl FORCE
+build/cts/inputs.hash: build/place/placed.odb $(LAYOUT_COMMON) flow/dont_use.tcl tools/hold_repair.tcl flow/scenes.tcl flow/cts.tcl flow/scan_restitch.tcl \
+		flow/port_registers.tcl FORCE
 	$(call hash_inputs,$(LAYOUT_VERSION))
 
 build/cts/cts.odb: build/cts/inputs.hash
@@ -84,7 +86,7 @@ build/cts/cts.odb: build/cts/inputs.hash
 cts: build/cts/cts.odb
 
 # Routing: global route without overflow, repair, decaps and fillers, detailed route
-build/route/inputs.hash: build/cts/cts.odb $(LAYOUT_COMMON) flow/scenes.tcl flow/route.tcl FORCE
+build/route/inputs.hash: build/cts/cts.odb $(LAYOUT_COMMON) flow/dont_use.tcl tools/hold_repair.tcl flow/scenes.tcl flow/route.tcl FORCE
 	$(call hash_inputs,$(LAYOUT_VERSION))
 
 build/route/routed.odb: build/route/inputs.hash
@@ -93,7 +95,7 @@ build/route/routed.odb: build/route/inputs.hash
 route: build/route/routed.odb
 
 # ECO on the routed design: extracted timing, repair of what misses, final database
-build/eco/inputs.hash: build/route/routed.odb $(LAYOUT_COMMON) flow/scenes.tcl flow/eco.tcl flow/port_registers.tcl \
+build/eco/inputs.hash: build/route/routed.odb $(LAYOUT_COMMON) flow/dont_use.tcl tools/hold_repair.tcl flow/scenes.tcl flow/eco.tcl flow/port_registers.tcl \
 		tools/extraction.tcl FORCE
 	$(call hash_inputs,$(LAYOUT_VERSION))
 
@@ -215,17 +217,34 @@ clock-figures: build/eco/final.odb
 # Hold buffers of the final layout by stage, kind and endpoint, with a sign-off run's power
 POWER_TABLE ?= build/signoff/vaf/power/instances.tsv
 SIGNOFF_FIGURES ?= build/signoff/vaf/report.json
+# Release 1.1's target for the hold buffers of the final layout
+MAX_HOLD_BUFFERS ?= 2500
 
 hold-census: build/eco/final.odb
 	@mkdir -p build/hold_census
 	ECO_DIR=build/eco RESULTS_DIR=build/hold_census $(LAYOUT) flow/hold_census.tcl 2>&1 | tee build/hold_census/census.log
 	python3 checks/hold_census.py --place-log build/place/place.log --cts-log build/cts/cts.log \
 		--route-log build/route/route.log --eco-log build/eco/eco.log --census build/hold_census \
-		--signoff-figures $(SIGNOFF_FIGURES) --power-table $(POWER_TABLE)
+		--signoff-figures $(SIGNOFF_FIGURES) --power-table $(POWER_TABLE) --max-hold-buffers $(MAX_HOLD_BUFFERS)
+
+# Hold slack of the final layout under each stage's parasitics against a sign-off run's, one session a corner
+CORRELATION_SIGNOFF ?= build/signoff/vaf
+
+hold-correlation: build/eco/final.odb
+	@mkdir -p build/hold_correlation
+	for corner in SS FF; do \
+		CORNER=$$corner ECO_DIR=build/eco RESULTS_DIR=build/hold_correlation $(LAYOUT) flow/hold_correlation.tcl \
+			2>&1 | tee build/hold_correlation/$$corner.log || exit 1; \
+	done
+	python3 checks/hold_correlation.py --tables build/hold_correlation --signoff $(CORRELATION_SIGNOFF) \
+		| tee build/hold_correlation/margins.txt
 
 # Whole sign-off of the final layout, then the own checks on its results
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
 signoff: final
-	signoff run signoff/vaf.toml
+	signoff run signoff/vaf.toml $(SIGNOFF_ARGS)
 	$(MAKE) own-checks IR_INPUT=build/signoff/vaf/ir
 
 # Protocol models

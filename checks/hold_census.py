@@ -43,7 +43,10 @@ SUMMARIES = {
 
 REQUIRED = {
     "place": ("place_cells",),
-    "cts": ("CTS-0018", "RSZ-0032", "RSZ-0046", "cts_before", "cts_repaired", "cts_macro_clock"),
+    # The clock tree stage repairs no hold of its own, so its hold messages are
+    # optional: the count check below still fails on any hold buffer that the
+    # layout adds there without a message.
+    "cts": ("CTS-0018", "cts_before", "cts_repaired", "cts_macro_clock"),
     "route": ("RSZ-0032", "RSZ-0046", "route_global", "route_repaired", "DPL-0001"),
     "eco": ("eco_routed", "eco_final", "eco_scene", "DPL-0001"),
 }
@@ -113,6 +116,7 @@ def main():
     parser.add_argument("--census", required=True, help="folder of the layout census tables")
     parser.add_argument("--signoff-figures", required=True, help="figures of a sign-off run, its report.json or runs/signoff.csv")
     parser.add_argument("--power-table", help="per-instance power table of a sign-off run")
+    parser.add_argument("--max-hold-buffers", type=int, help="fail when the final layout holds more hold buffers")
     arguments = parser.parse_args()
     out = []
 
@@ -192,10 +196,14 @@ def main():
     if scan:
         offsets = [float(row["clock_offset_ps"]) for row in scan]
         shared = sum(1 for row in scan if row["same_clock_net"] == "yes")
-        deciles = statistics.quantiles(offsets, n=10)
+        if len(offsets) >= 2:
+            deciles = statistics.quantiles(offsets, n=10)
+            spread = (f"{deciles[0]:.1f} to {deciles[-1]:.1f} ps (10th to 90th percentile), "
+                      f"median {statistics.median(offsets):.1f} ps")
+        else:
+            spread = f"{offsets[0]:.1f} ps at the one endpoint"
         out.append(f"Scan SI endpoints fed by a register: {len(scan)}, {shared} on the launching register's clock net; "
-                   f"capture less launch clock arrival {deciles[0]:.1f} to {deciles[-1]:.1f} ps (10th to 90th "
-                   f"percentile), median {statistics.median(offsets):.1f} ps")
+                   f"capture less launch clock arrival {spread}")
         out.append("")
     sources = collections.Counter(row["source_kind"] for row in buffers)
     table(out, "What drives the hold buffer chains", ["source", "buffers"], [list(item) for item in sources.most_common()])
@@ -281,6 +289,11 @@ def main():
     with open(summary, "w") as handle:
         handle.write("\n".join(out) + "\n")
     print("\n".join(out), flush=True)
+    final_hold = int(census[("eco", "hold_buffer")]["cells"])
+    if arguments.max_hold_buffers is not None:
+        if final_hold > arguments.max_hold_buffers:
+            fail(f"the final layout holds {final_hold} hold buffers, over the release's {arguments.max_hold_buffers}")
+        print(f"hold census: {final_hold} hold buffers, within the release's {arguments.max_hold_buffers}", flush=True)
     print(f"hold census: PASS, summary in {summary}", flush=True)
 
 

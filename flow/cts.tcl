@@ -10,7 +10,8 @@ read_modes
 define_scenes
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+source flow/dont_use.tcl
+bar_cells
 
 # Estimate clock wires as M5, where the tree is routed
 # The platform's clock wire is about 2.7 times as resistive as M5.
@@ -98,6 +99,9 @@ dict for {macro items} $macro_pins {
     incr index
 }
 
+# Restitch the scan chains along the tree's leaves
+source flow/scan_restitch.tcl
+
 # Legalize the tree's cells
 detailed_placement
 estimate_parasitics -placement
@@ -116,13 +120,14 @@ report_clock_latency > $results_dir/reports/cts_latency.txt
 report_clock_skew > $results_dir/reports/cts_skew.txt
 puts [format "cts: before repair, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair slew and load, then setup at the slow corner and hold at the fast one
+# Repair slew and load, then setup at the slow corner
+# Hold waits for the global routes: on the placement's estimates the tree's
+# wires and the signal routes are too far from the sign-off's for a hold
+# figure to stand (runs/hold_recovery.rst).
 puts "cts: design repair"
 repair_design
 puts "cts: setup repair"
 repair_timing -setup -setup_margin $setup_margin
-puts "cts: hold repair"
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -18,7 +18,8 @@ set_mode func
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+source flow/dont_use.tcl
+bar_cells
 set block [ord::get_db_block]
 
 # Count the router violations of a database before it is extracted
@@ -55,7 +56,7 @@ if {$worst_setup < 0 || $worst_hold < 0 || $slew_violations + $cap_violations + 
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 0
+    repair_hold $eco_hold_margin
     detailed_placement
     filler_placement $fill_cells
     global_connect

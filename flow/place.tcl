@@ -18,7 +18,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Bar flip-flops without a scan twin, latches and the weak sizes from repair
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+source flow/dont_use.tcl
+bar_cells
 
 # Place globally, timing driven, against the tree still to come
 puts "place: global placement"

@@ -17,7 +17,8 @@ set_mode func
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+source flow/dont_use.tcl
+bar_cells
 
 # Keep signals on M2 to M7, M8 and M9 carry power only
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -28,13 +29,23 @@ set_global_routing_layer_adjustment M4-M7 $high_layer_adjustment
 puts "route: global route"
 global_route -congestion_report_file $results_dir/reports/congestion.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
+
+# Read the constraints again on the global routes, so that the port budgets'
+# reference register is chosen on wires, as the sign-off chooses it
+read_modes
+foreach mode {func mbist scan_shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -global_routing
 puts [format "route: global route setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair timing on the global routes
 puts "route: timing repair on global routes"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

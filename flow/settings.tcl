@@ -36,7 +36,13 @@ set chain_count 16
 # Clock trees and repair
 set clock_skew 25
 set setup_margin 10
-set hold_margin 15
+
+# Hold repair margins by stage: the largest optimism of each stage's
+# parasitics against the sign-off's near the stage's worst endpoints, over
+# the two layouts measured (make hold-correlation; the timing budget section
+# of the specification). The clock tree stage repairs no hold.
+set route_hold_margin 7.0
+set eco_hold_margin 4.0
 
 # Routing
 set low_layer_adjustment 0.0
