@@ -164,10 +164,13 @@ build/views/vaf_SS.lib: build/views/vaf.spef build/views/func_view.sdc build/vie
 
 # Constraints of each mode written by the timer, with the project's figures at both sign-off corners
 build/views/sdc/func.sdc: build/views/vaf.spef $(CONSTRAINTS) flow/libraries.tcl flow/view_parasitics.tcl \
-		flow/view_constraints.tcl
+		flow/view_constraints.tcl flow/view_constraints_write.tcl
 	@mkdir -p build/views/sdc build/views/timing
 	for mode in $(VIEW_MODES); do \
-		CORNER=SS MODE=$$mode SDC=constraints/$$mode.sdc LABEL=project WRITE_SDC=build/views/sdc/$$mode.sdc \
+		MODE=$$mode SDC=constraints/$$mode.sdc WRITE_SDC=build/views/sdc/$$mode.sdc ECO_DIR=build/eco \
+			RESULTS_DIR=build/views $(LAYOUT) flow/view_constraints_write.tcl 2>&1 \
+			| tee build/views/sdc/$${mode}_write.log || exit 1; \
+		CORNER=SS MODE=$$mode SDC=constraints/$$mode.sdc LABEL=project \
 			ECO_DIR=build/eco RESULTS_DIR=build/views $(LAYOUT) flow/view_constraints.tcl 2>&1 \
 			| tee build/views/timing/$${mode}_SS_project.log || exit 1; \
 		CORNER=FF MODE=$$mode SDC=constraints/$$mode.sdc LABEL=project ECO_DIR=build/eco RESULTS_DIR=build/views \

@@ -54,8 +54,10 @@ def compare_timing(paths):
     """Worst slack of the hand-off constraints against the project's own
 
     The hand-off constraints name the reference register that the timer chose
-    at SS. At FF the project's constraints choose the register nearest the FF
-    mean, which may differ by a fraction of a picosecond, hence the tolerance.
+    with SS and FF loaded together, the one nearest the mean at both. At each
+    corner alone the project's constraints choose the register nearest that
+    corner's mean, which may differ by a fraction of a picosecond, hence the
+    tolerance.
     The plain timer's figures are listed beside them and not compared, because
     its delay calculation differs from the layout timer's.
     """

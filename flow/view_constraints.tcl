@@ -1,4 +1,4 @@
-# Hand-off constraints of one mode
+# Timing of one mode under the project's or the hand-off constraints, at one corner
 
 source flow/libraries.tcl
 set results_dir $::env(RESULTS_DIR)
@@ -14,9 +14,3 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 puts [format "views timing: %s %s %s constraints setup %.2f ps hold %.2f ps" \
     $mode $corner $::env(LABEL) [sta::worst_slack -max] [sta::worst_slack -min]]
-
-# Write them out as plain commands and numbers
-if {[info exists ::env(WRITE_SDC)]} {
-    write_sdc -no_timestamp -digits 3 $::env(WRITE_SDC)
-    puts "views: $mode constraints in $::env(WRITE_SDC)"
-}
