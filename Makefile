@@ -11,7 +11,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place picture cts route eco gds final views check-views clock-figures hold-census \
-	hold-correlation signoff \
+	hold-correlation hold-path signoff \
 	model clean FORCE
 .DELETE_ON_ERROR:
 all: final
@@ -241,6 +241,16 @@ hold-correlation: build/eco/final.odb
 	done
 	python3 checks/hold_correlation.py --tables build/hold_correlation --signoff $(CORRELATION_SIGNOFF) \
 		| tee build/hold_correlation/margins.txt
+
+# One endpoint's hold path under global routes and extracted wires, clock paths expanded
+HOLD_PATH_ENDPOINT ?= u_fill_stage.beat_word[289]$$_DFF_P_/D
+HOLD_PATH_CORNER ?= FF
+
+hold-path: build/eco/final.odb
+	@mkdir -p build/hold_path
+	CORNER=$(HOLD_PATH_CORNER) ENDPOINT='$(HOLD_PATH_ENDPOINT)' ECO_DIR=build/eco $(LAYOUT) flow/hold_path.tcl 2>&1 \
+		| tee build/hold_path/$(HOLD_PATH_CORNER).log
+	grep -q "hold path: extracted wires" build/hold_path/$(HOLD_PATH_CORNER).log
 
 # Whole sign-off of the final layout, then the own checks on its results
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
