@@ -118,16 +118,20 @@ Clock insertion
 ``clk`` reaches 11,251 flip-flops, one lockup latch and the read and write
 clocks of the nine register files. ``hclk`` reaches 103 flip-flops and one
 lockup latch. The table gives the rising-edge arrival at these pins on the
-final layout (run final-4), measured by ``make clock-figures`` (run
-clock-figures-2) with the extracted wires, one corner at a time. Each figure
-lies midway between the early and late arrival under the 5% OCV derate, and
-counts from the clock edge at the input of the ``BUFx4_ASAP7_75t_R`` driver
-that the budgets assume. The port skew is the spread of the 1,004 ``clk`` and
-79 ``hclk`` port registers, and the offset is the farthest that one of them
-lies from the mean. Balance your clock pins on the mean, since the port
-budgets count from it.
+final layout of release 1.1 (run final-5), measured by ``make clock-figures``
+(run clock-figures-3, and clock-figures-4 on signoff-14's rebuild of final-5,
+with the same figures) with the extracted wires, one corner at a time. Each
+figure lies midway between the early and late arrival under the 5% OCV
+derate, and counts from the clock edge at the input of the
+``BUFx4_ASAP7_75t_R`` driver that the budgets assume. The port skew is the
+spread of the 1,004 ``clk`` and 79 ``hclk`` port registers, and the offset is
+the farthest that one of them lies from the mean. Balance your clock pins on
+the mean, since the port budgets count from it. Release 1.1 changed no part
+of the clock trees: its placement and trees come out as release 1.0's, and
+the figures differ from release 1.0's by up to 4.5 ps, since the trees'
+cells were legalized and routed among other hold buffers and scan wires.
 
-.. list-table:: Clock insertion on final-4 (ps), run clock-figures-2
+.. list-table:: Clock insertion on final-5 (ps), run clock-figures-3
    :header-rows: 1
 
    * - Clock
@@ -139,58 +143,58 @@ budgets count from it.
      - Port offset
    * - ``clk``
      - SS
-     - 322.1
-     - 341.2
-     - 406.0
-     - 31.0
-     - +22.9
+     - 319.9
+     - 338.2
+     - 401.5
+     - 30.1
+     - +22.1
    * - ``clk``
      - TT
-     - 230.9
-     - 246.3
-     - 288.4
-     - 25.3
-     - +18.4
+     - 229.1
+     - 243.9
+     - 285.0
+     - 23.6
+     - +16.8
    * - ``clk``
      - FF
-     - 179.1
-     - 191.4
-     - 221.0
-     - 22.8
-     - +16.6
+     - 177.6
+     - 189.5
+     - 218.2
+     - 21.5
+     - +15.4
    * - ``hclk``
      - SS
-     - 153.3
-     - 154.0
-     - 154.4
+     - 153.5
+     - 154.2
+     - 154.6
      - 1.1
      - -0.7
    * - ``hclk``
      - TT
      - 107.3
-     - 107.8
+     - 107.9
      - 108.2
      - 0.9
      - -0.5
    * - ``hclk``
      - FF
      - 81.0
-     - 81.4
-     - 81.8
+     - 81.5
+     - 81.9
      - 0.8
      - -0.4
 
 The greatest ``clk`` arrival is at a register file's read clock, whose load
 comes from a typical-only view, so that column is an estimate. The flip-flops
-alone end at 364.0 ps at SS, 264.6 ps at TT and 208.0 ps at FF.
+alone end at 360.2 ps at SS, 260.6 ps at TT and 204.9 ps at FF.
 
 The timing models carry this latency in their arcs. Each clock-to-output arc
 runs from the clock port through the tree, and each setup and hold arc is
 taken against the clock at the port, so don't add the block's insertion as a
 clock latency in your constraints. The clock pins carry the least and greatest
 insertion from the port as ``min_clock_tree_path`` and
-``max_clock_tree_path``, for ``clk`` 399.2 ps at SS, 284.2 ps at TT and 218.3
-ps at FF.
+``max_clock_tree_path``, for ``clk`` 394.7 ps at SS, 280.8 ps at TT and 215.5
+ps at FF (release 1.1's views).
 
 
 Power and bumps
@@ -220,7 +224,7 @@ bounding box, with the rail given for the bump nearest that corner.
 The floorplan stage chooses the offset by the rule of *Poyang-VAF
 specification*, section Power grid and bumps, and logs it with the bumps of
 each rail. The values above are those of the frozen outline, logged by the
-floorplan stage of run final-4::
+floorplan stage of run final-5, as of every run since the outline froze::
 
     power grid: bump offset 10.0 um, 10.0 um, VDD first at column 0
     power grid: VDD has 6 bumps over the L: (10.0, 10.0), (10.0, 110.0), (60.0, 60.0), (60.0, 160.0), (110.0, 10.0), (160.0, 60.0)
@@ -231,8 +235,8 @@ lists these feed points for the drop analysis.
 
 The block must meet 3% static drop per rail at 1.25 times its peak-workload
 power, measured from its bumps, which is 2.4% at the peak-workload power. The
-sign-off run signoff-7 measured 0.58% on VDD and 0.56% on VSS at 28.9 mW
-(TT, peak workload). The drop in the package and in the chip's own grid adds
+sign-off run signoff-14 measured 0.57% on VDD and 0.55% on VSS at 28.1 mW
+(TT, peak workload) on release 1.1's layout. The drop in the package and in the chip's own grid adds
 to it and is not part of this figure. The block uses M8 and M9 for its straps
 and every layer below for signals, so no chip wiring may pass over it. The bump
 layer above M9 is left open in the abstract for the chip's bumps.
@@ -288,10 +292,11 @@ loaded, and from the SPEF that you receive.
    * - SDC
      - ``views/sdc/func.sdc``, ``mbist.sdc``, ``scan_shift.sdc``
      - the project's constraints of each mode, written out by the timer on the
-       final layout at SS as plain commands and numbers. Each port budget is a
-       number against its clock with ``-reference_pin`` on the clock pin of the
-       register nearest the mean arrival, which your timer computes from the
-       netlist and SPEF at every corner.
+       final layout with SS and FF loaded together, as plain commands and
+       numbers. Each port budget is a number against its clock with
+       ``-reference_pin`` on the clock pin of the register nearest the mean
+       arrival at both corners, which your timer computes from the netlist
+       and SPEF at every corner.
    * - IR map
      - ``runs/ir_VDD.png``, ``ir_VSS.png``, ``ir_worst.csv``
      - the sign-off's static drop of each rail against the bump plan, drawn

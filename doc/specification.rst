@@ -606,8 +606,11 @@ Scan
 
 The block has full scan with 16 chains, balanced to within one flip-flop.
 Flip-flops are swapped to scan flip-flops after the floorplan and stitched by
-location after global placement. A chain that passes from one clock to the other
-gets a lockup latch, and no chain ends on the first stage of a synchronizer.
+location after global placement. Once the clock trees are built, each chain is
+reordered within itself so that its links follow the trees' leaf nets; it keeps
+its flip-flops, length, lockup latches and ends. A chain that passes from one
+clock to the other gets a lockup latch, and no chain ends on the first stage of
+a synchronizer.
 Clock gates are the kit's ICG cells behind the ``vaf_clock_gate`` wrapper, and
 their test enable is ``scan_en`` or ``scan_mode``. Clock gates serve the wide
 data registers (fill data, descriptor storage, line tags, the compare register
@@ -850,6 +853,64 @@ hold, which hold buffers supply.
 No more than 35% of cells may be SLVT. The block is flat, so the check of flat
 timing across a hierarchy does not apply to it.
 
+Hold repair margins
+-------------------
+
+A stage repairs hold to a margin above the 8 ps uncertainty and the 5% OCV,
+and the margin stands for what the stage's parasitics get wrong against the
+sign-off's. Each margin is measured, not assumed: ``make hold-correlation``
+times a final layout under each stage's parasitics (placement estimates with
+clock wires as M5, global routes, extracted wires), at SS and at FF, in every
+mode, and compares every endpoint's worst hold slack with the sign-off's
+figure for the same endpoint. The optimism of an endpoint is the stage's slack
+less the sign-off's. What a margin must cover is the optimism at the endpoints
+that a repair leaves at the margin, so it is read among the endpoints whose
+stage slack lies within 10 ps of the stage's worst, and it is the largest
+optimism among them at either corner, rounded up to a whole picosecond.
+
+.. list-table:: Largest optimism near each stage's worst (ps): correlation-1 on release 1.0's layout against signoff-7, correlation-2 on run hold-E's layout against its sign-off timing (signoff-E)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Parasitics
+     - correlation-1, SS and FF
+     - correlation-2, SS and FF
+     - Endpoints (1; 2)
+     - Margin
+   * - Placement estimates
+     - 5.2, 6.4
+     - 0.9, 1.5
+     - 26, 5,406; 26, 87
+     - not used
+   * - Global routes
+     - 5.8, 6.5
+     - -0.4, 4.8
+     - 82, 6,567; 29, 223
+     - 7
+   * - Extracted wires
+     - 2.1, 2.7
+     - 2.1, 3.7
+     - 102, 3,824; 42, 379
+     - 4
+
+The margin is the largest of these for its stage over both layouts, rounded
+up. Run correlation-3 measured the release layout final-5 itself against its
+sign-off (signoff-14) and found 0.9 and 1.9 ps on placement estimates, -0.4
+and 4.8 ps on the global routes and 2.1 and 3.7 ps on extracted wires (SS and
+FF), within both margins. The route stage repairs hold on its global routes to 7 ps, and the ECO
+stage on extracted wires to 4 ps; both pad only the endpoints under the
+margin. The clock tree stage repairs no hold: its estimates fit a finished
+layout about as well as the global routes do, but between that stage and the
+routes the repair of setup on the global routes, the routed clock wires and
+the port budgets' reference register all move the hold figures. On release
+1.0 its repair to +14.9 ps read -22.5 ps on the global routes, and its 3,465
+hold buffers were placed for figures that did not stand. Over the whole
+sign-off window (endpoints within 40 ps of the corner's worst) the largest
+optimism is larger, up to 15.6 ps on the global routes and 11.1 ps on
+extracted wires (correlation-1), at endpoints with slack to spare. The
+correlation reads the constraints before the wires, as the ECO stage does;
+the route stage reads them again on its global routes.
+
 
 Size
 ====
@@ -1025,30 +1086,33 @@ from the record of its run in ``runs/`` once that run has been made.
      - RTL freeze (commit 0883b5d)
      - 174.15 um, 100.44 um, 73.71 um, 20,240 um², 51.9% at the floorplan
    * - Bump offset and bumps per rail
-     - floorplan stage of final-4
+     - floorplan stage of final-5
      - (10, 10) um, VDD first, 6 VDD and 6 VSS
    * - Early drop estimate per rail, against 2.4%
      - first placement run
      - 2.08% VDD, 1.99% VSS
    * - Peak-workload power and drop per rail
-     - whole sign-off of final-4 (signoff-7)
-     - 28.9 mW at TT, 0.58% VDD (4.05 mV), 0.56% VSS (3.92 mV)
+     - whole sign-off of final-5 (signoff-14)
+     - 28.1 mW at TT, 0.57% VDD (3.96 mV), 0.55% VSS (3.83 mV)
    * - Worst setup slack at SS per mode
-     - whole sign-off of final-4 (signoff-7)
-     - +38.0 ps func and mbist, +690 ps scan_shift
+     - whole sign-off of final-5 (signoff-14)
+     - +38.1 ps func and mbist, +697 ps scan_shift
    * - Worst hold slack at FF
-     - whole sign-off of final-4 (signoff-7)
-     - +12.5 ps
+     - whole sign-off of final-5 (signoff-14)
+     - +4.7 ps
    * - Port registers from the mean clock arrival at SS
-     - whole sign-off of final-4 (signoff-7)
-     - 20.2 ps on ``clk``, 0.6 ps on ``hclk``
+     - whole sign-off of final-5 (signoff-14)
+     - 20.4 ps on ``clk``, 0.5 ps on ``hclk``
+   * - Cell area, hold buffers
+     - whole sign-off of final-5 (signoff-14), census-4
+     - 8,674.2 um², 1,126
    * - Scan chain lengths
-     - scan shift simulation of the final netlist
-     - 16 chains of 709 or 710 flip-flops
+     - scan shift simulation of the final netlist of final-5
+     - 16 chains of 709 or 710 flip-flops, restitched along the clock tree's leaves
    * - Least hold and setup margin of the ``hresetn`` release at the
        raw-reset registers, as an AHB input
-     - ``make check-reset-release`` on final-4
-     - +10.7 ps hold at FF, +1,147.5 ps setup at SS
+     - ``make check-reset-release`` on final-5
+     - +10.2 ps hold at FF, +1,148.5 ps setup at SS
    * - Attributes per cycle
      - ``test=workload``
      - 2.000

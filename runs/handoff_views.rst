@@ -138,6 +138,47 @@ extraction, the fast scenes lose the wires (hold -18.9 ps in func at FF in a
 trial session). The sign-off, with its own extraction and delay calculation,
 gives +38.0 ps on that path (run signoff-7, below the README's table).
 
+Release 1.1
+-----------
+
+On final-5 the constraints written at SS alone named a ``clk`` reference
+register that sat 0.55 ps off the FF mean, and ``make check-views`` failed on
+func and mbist at FF (setup 216.44 ps with the project's constraints, 215.89 ps
+with the hand-off SDC). ``flow/view_constraints_write.tcl`` now writes each
+mode's SDC in a session of its own with SS and FF and the hand-off SPEF loaded
+before the constraints are read, so that the port budgets choose the register
+nearest the mean at both corners. Two loaded corners make ``write_sdc`` name
+the driving cell's library, which the script takes out again, so that each
+corner's timer takes the cell from its own library. The timing models are
+still written one corner to a session.
+
+.. table:: Worst slack in ps, views-3 on final-5 (views-4, written in signoff-14, gave the same figures)
+
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+   Mode        Corner  Setup, project   Setup, hand-off  Setup, plain     Hold, project   Hold, hand-off  Hold, plain
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+   func        SS      25.99            25.99            26.88            21.70           21.70           21.79
+   func        FF      216.44           216.49           216.45           5.07            5.07            5.06
+   mbist       SS      25.99            25.99            26.88            21.70           21.70           21.79
+   mbist       FF      216.44           216.49           216.45           5.07            5.07            5.06
+   scan_shift  SS      689.90           689.90           689.91           21.70           21.70           27.62
+   scan_shift  FF      826.04           826.04           826.03           5.07            5.07            5.83
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+
+The hand-off SDC now lies within 0.05 ps of the project's figures. The plain
+timer's setup at SS is 0.9 ps above the layout timer's on final-5, against
+6.7 ps on final-4; its worst path was not traced again. The sign-off gives
++38.1 ps of setup and +4.7 ps of hold at FF on this layout (signoff-11,
+signoff-13 and signoff-14).
+
+Run views-4, ``make views`` in signoff-14 from a clean clone of the release
+commit, wrote every view again from final-5 and passed ``make check-views``
+with the figures above. Only the constraints writer loads two corners; each
+Liberty model is still written in a session that loads its own corner alone,
+from constraints without ``set_driving_cell``, so the fast model's
+clock-to-output is the fast corner's (the check orders FF < TT < SS at every
+output, and fails a slow model renamed as the fast one).
+
 Not checked
 -----------
 

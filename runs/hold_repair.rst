@@ -216,3 +216,12 @@ Not checked: no repair was run with a smaller margin or with the hold
 buffers released, so the savings are estimates on the final timing. The
 workload's activity was not reproduced by the census, and the power column
 rests on signoff-6's table. The scan stitching change is not estimated.
+
+Release 1.1
+-----------
+
+Release 1.1 made the recovery that this record estimates, in one flow change:
+hold is repaired on the global routes and in the ECO only, to margins
+measured against the sign-off, with the kit's hold buffers, and the scan
+chains follow the clock tree's leaves. Final-5 holds 1,126 hold buffers and
+8,674.2 um² of cells. ``hold_recovery.rst`` gives the runs and figures.
