@@ -1,6 +1,108 @@
-=============
+========
+Releases
+========
+
+Release 1.1
+===========
+
+Release 1.1 is commit 4a177c6. Run signoff-14 checked it from a clean clone
+of the repository, with an empty ``build/`` and the lock folder beside it, by
+``make signoff SIGNOFF_ARGS=--record`` followed by ``make views``, and passed
+as below. It took 68.3 minutes (06:36:40 to 07:44:59 by the machine's clock):
+9.5 minutes for the layout from synthesis to the GDS, 50 minutes of
+sign-off, most of it in the port audit of the ``clocks`` check, then the own
+checks with the hold census, and the views with their checks. Its final
+layout is final-5: the recorded ``runs/signoff.csv``, the drop map
+(``runs/ir_VDD.png``, ``runs/ir_VSS.png``, ``runs/ir_worst.csv``) and every
+figure below are those of the earlier runs of final-5 (signoff-10 to
+signoff-13), to the last digit.
+
+Signoff-10 to signoff-13 ran on commits that were not kept. Commits fb7ce0b,
+0d54e31 and 4a177c6 hold the same flow, checks and constraints writer as
+signoff-13's commit, split into the ``tools/`` change, the flow change and
+the hand-off constraints.
+
+Verdict
+-------
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        54 of 54 items passed, 451 s
+    PASS  power        4 of 4 items passed, 1342 s
+    PASS  clocks       24 of 24 items passed, 2986 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vaf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    hold census: 1126 hold buffers, within the release's 2500
+    hold census: PASS, summary in build/hold_census/summary.txt
+    own checks: every check passed
+    views: PASS, 622 inputs and hresetn with setup and hold arcs, and 368 outputs with clock-to-output ordered FF < TT < SS
+    abstract check: PASS, build/views/vaf.lef follows the L
+    abstract read: PASS
+    views: PASS, the hand-off constraints give the project's figures in the layout timer within 0.5 ps, and read into the plain timer at every corner
+
+The lock check compared the locked limits and the locked bench
+(``tb/vaf_tb.sv``, ``tb/vaf_tb_pkg.sv``, ``tests/cases/convert_vectors.hex``).
+The goals check quotes the three locked goals and release 1.1's two::
+
+    bench_attributes_per_cycle: 2 (at least 2)
+    bench_max_resident_latency_cycles: 14 (at most 15)
+    die_area_um2: 30328 (at most 30328)
+    cell_area_um2: 8674.2 (at most 8780)
+    power_mw: 28.117 (at most 28.5)
+
+The run recorded ``runs/signoff.csv``, so its record check had nothing to
+compare (N/A); the committed file is that run's. Its main figures::
+
+    cell_area_um2=8674.2 power_mw=28.117 setup_slack_ns=0.038079 hold_slack_ns=0.004672
+    wire_length_um=4.8024e+05 timed_endpoints=71846
+
+The own checks gave 6.79% SLVT of 53,638 cells, 0.57% (3.96 mV) and 0.55%
+(3.83 mV) of drop, all 16 chains shifted, the fabric reset's release at
++10.2 ps of hold at FF and +1,148.5 ps of setup at SS, and the census's
+1,126 hold buffers (census-6).
+
+Release bars
+------------
+
+Run signoff-15, ``signoff run signoff/vaf.toml --release --out
+build/signoff-release`` on signoff-14's build and its recorded
+``runs/signoff.csv``, passed with release true and the record compared::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        54 of 54 items passed, 480 s
+    PASS  power        4 of 4 items passed, 1152 s
+    PASS  clocks       24 of 24 items passed, 2801 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It took 46.9 minutes (07:46:12 to 08:33:05), and its ``report.json`` gives
+release true.
+
+Runs before it
+--------------
+
+Run signoff-10 was the same command on an earlier commit of the flow. It
+built the same layout (the final DEF of signoff-11 is byte for byte
+signoff-10's), and the sign-off gave SIGNOFF PASS with the same figures. Its
+own checks then stopped in the hold census, on a quantile of a single scan
+endpoint, and its ``make views`` failed ``make check-views``: the constraints
+written at SS alone moved func and mbist setup at FF by 0.55 ps, over the 0.5
+ps allowed. Both were fixed, and signoff-11 repeated the run from a clean
+clone, and passed. Every hand-off view of signoff-11 equals the one that
+``make views`` wrote on signoff-10's build after the fix: LEF, the five
+Liberty models, netlist, SPEF and the SDC files. Signoff-12 ran
+``--release`` on signoff-11's build and passed with the record compared.
+Signoff-13 repeated signoff-11 after the layout scripts' padding option moved
+into a hook in ``tools/`` and the constraints writer dropped an option that
+plain OpenSTA lacks, and rebuilt signoff-11's final DEF and every hand-off
+view byte for byte.
+
 Release 1.0
-=============
+===========
+
 
 Release 1.0 is commit 3a863a4. Run signoff-8 checked it from a clean clone of
 the repository, with an empty ``build/`` and the lock folder beside it, by

@@ -183,3 +183,219 @@ without taps, fill and decap.
      - 0
      - 9,055
      - ``release.rst``
+   * - correlation-1
+     - hold slack of final-4 under each stage's parasitics against signoff-7
+     -
+     -
+     - +13.0
+     -
+     -
+     - 9,055
+     - ``hold_recovery.rst``
+   * - hold-A
+     - ECO; no hold repair at the tree, margins 5 and 0 ps, hold buffers free, chains restitched
+     - +31.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 8,834
+     - ``hold_recovery.rst``
+   * - hold-B
+     - ECO; hold-A without the restitch
+     - +29.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 8,877
+     - ``hold_recovery.rst``
+   * - hold-C
+     - ECO; scan flip-flops and x1p5 barred, margins 7 and 3 ps, constraints again on global routes
+     - +25.7
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 8,768
+     - ``hold_recovery.rst``
+   * - signoff-C
+     - sign-off of hold-C, slack, electrical and power only
+     - +37.4
+     - 0
+     - +10.6
+     -
+     -
+     - 8,768
+     - ``hold_recovery.rst``
+   * - hold-D
+     - ECO; hold-C with x1p5 free
+     - +36.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 8,847
+     - ``hold_recovery.rst``
+   * - hold-E
+     - ECO; hold-C with hold repair only under the margin
+     - +26.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 8,674
+     - ``hold_recovery.rst``
+   * - signoff-E
+     - sign-off of hold-E, slack, electrical and power only
+     - +38.1
+     - 0
+     - +3.9
+     -
+     -
+     - 8,674
+     - ``hold_recovery.rst``
+   * - correlation-2
+     - hold slack of hold-E under each stage's parasitics against signoff-E
+     -
+     -
+     - +3.3
+     -
+     -
+     - 8,674
+     - ``hold_recovery.rst``
+   * - final-5
+     - ECO and GDS: hold repaired on the routes to 7 ps and in the ECO to 4 ps, release 1.1's layout
+     - +26.0
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,674
+     - ``hold_recovery.rst``
+   * - signoff-10
+     - whole sign-off of final-5 from a clean clone of a commit not kept; own checks stopped in the census, views failed
+     - +38.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,674
+     - ``release.rst``
+   * - census-4
+     - hold census of final-5 with signoff-10's power table
+     -
+     -
+     - +4.4
+     -
+     -
+     - 8,674
+     - ``hold_recovery.rst``
+   * - clock-figures-3
+     - clock insertion of final-5 at SS, TT and FF
+     -
+     -
+     -
+     -
+     -
+     - 8,674
+     - ``integration.rst`` (doc)
+   * - signoff-11
+     - ``make signoff SIGNOFF_ARGS=--record`` and ``make views`` from a clean clone of a commit not kept
+     - +38.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,674
+     - ``release.rst``
+   * - views-3
+     - hand-off views of final-5, written in signoff-11
+     - +26.0
+     - 0
+     - +5.1
+     -
+     -
+     - 8,674
+     - ``handoff_views.rst``
+   * - signoff-12
+     - release 1.1 with ``--release`` on signoff-11's build
+     - +38.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,674
+     - ``release.rst``
+   * - signoff-13
+     - ``make signoff SIGNOFF_ARGS=--record`` and ``make views`` from a clean clone of a commit not kept, with the same flow as 4a177c6
+     - +38.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,674
+     - ``release.rst``
+   * - signoff-14
+     - release 1.1: ``make signoff SIGNOFF_ARGS=--record`` and ``make views`` from a clean clone of 4a177c6; rebuilt final-5
+     - +38.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,674
+     - ``release.rst``
+   * - census-6
+     - hold census of final-5 in signoff-14's own checks
+     -
+     -
+     - +5.1
+     -
+     -
+     - 8,674
+     - ``release.rst``
+   * - views-4
+     - hand-off views of final-5, written in signoff-14
+     - +26.0
+     - 0
+     - +5.1
+     -
+     -
+     - 8,674
+     - ``handoff_views.rst``
+   * - correlation-3
+     - hold slack of final-5 under each stage's parasitics against signoff-14
+     -
+     -
+     - +4.4
+     -
+     -
+     - 8,674
+     - ``hold_recovery.rst``
+   * - hold-path-1
+     - ``make hold-path`` on final-5: ``fill_data[289]`` at FF on global routes and extracted wires
+     -
+     -
+     - +1.0, +8.8
+     -
+     -
+     - 8,674
+     - ``hold_recovery.rst``
+   * - signoff-15
+     - release 1.1 with ``--release`` on signoff-14's build
+     - +38.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,674
+     - ``release.rst``
+   * - clock-figures-4
+     - clock insertion of final-5 at SS, TT and FF in signoff-14's build, as clock-figures-3
+     -
+     -
+     -
+     -
+     -
+     - 8,674
+     - ``integration.rst`` (doc)

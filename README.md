@@ -8,38 +8,46 @@ in index order as FP32 vectors on the shader input port. The block is flat,
 built in the ASAP7 kit at 943 ps (1.06 GHz) with two unpack lanes
 (`LANES` = 2), on an L-shaped outline whose notch holds the index-fetch block.
 
-![Floorplan of the final layout, run final-4](runs/layout.png)
+![Floorplan of the final layout, run final-5](runs/layout.png)
 
-**Release 1.0.** Release 1.0 is commit 3a863a4, signed off on the layout of
-run final-4, which `make final` builds from it. The whole run signoff-7
-(`make signoff` at commit b20ee9f, sign-off version 1.6d) gave SIGNOFF PASS
-and every own check passed, and only scripts outside the layout flow, checks
-and documents changed between the two commits. Run signoff-8, `make signoff`
-and `make views` from a clean clone of 3a863a4, rebuilt the same layout and
-views byte for byte, gave SIGNOFF PASS with the lock compared and every figure
-below, and passed the own checks and `make check-views`. The release run
-signoff-9 (`--release`) on that build passed too (`runs/release.rst`).
-Later commits add only records and documents. The figures below come from
-signoff-7 unless the last column names another run, and `runs/` holds the
-records. Known weaknesses that no check fails are listed under
-[Notes](#notes).
+**Release 1.1.** Release 1.1 is commit 4a177c6, signed off on the layout of
+run final-5, which `make final` builds from it. It keeps release 1.0's design,
+outline, floorplan, pins, power grid, RTL and testbench, and repairs hold once,
+on the global routes and in the ECO, to margins measured against the
+sign-off, with the kit's hold buffers and with scan chains restitched along the
+clock tree's leaves (`runs/hold_recovery.rst`). Run signoff-14, `make signoff
+SIGNOFF_ARGS=--record` and `make views` from a clean clone of 4a177c6, gave
+SIGNOFF PASS with the lock (limits and bench) compared, passed every own
+check, the hold census among them, and `make check-views`, and recorded
+`runs/signoff.csv` (`runs/release.rst`). The release run signoff-15
+(`--release`, on signoff-14's build) passed too, with release bars and the
+record compared. Later commits add only records, documents and the
+`make hold-path` report. The figures below come from signoff-14 unless the
+last column names another run. Known weaknesses that no check fails are
+listed under [Notes](#notes).
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, every mode | +38.0 ps in func and mbist, +690 ps in scan_shift, TNS 0 | signoff-7, slack |
-| Hold at SS and FF, every mode | +38.3 ps at SS, +12.5 ps at FF | signoff-7, slack |
-| Port registers near the mean clock arrival | within 20.2 ps on `clk` (limit 47.2 ps), 0.6 ps on `hclk` | signoff-7, clocks |
-| SLVT at most 35% of cells | 6.95% of 58,531 final cells | `make check-slvt` after signoff-7 |
-| Port budgets: fill 520 ps, index 330 ps, request 380 ps, shader 470 ps, AHB 1.1 ns on `hclk` | set from the mean clock arrival in every mode | signoff-7, sdc |
-| Static drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | 0.58% on VDD, 0.56% on VSS at peak-workload power (28.9 mW at TT) | signoff-7, ir and power |
-| Two attributes per cycle without bank conflicts (goal `bench_attributes_per_cycle`) | 2.000 | signoff-7, goals and bench `test=workload` |
-| Resident-line latency at most 15 cycles (goal `bench_max_resident_latency_cycles`) | 14 | signoff-7, goals and bench `test=latency` |
-| Outline fixed at RTL freeze, bounding box at most 30,328.3 um² (goal `die_area_um2`) | 30,328 um² (174.15 um box, 100.44 um notch, 20,240 um² L) | signoff-7, goals |
-| Starting utilization 52% of the L | 51.9% | place-1 |
-| About 50,000 placed cells | 51,657 placed, 46,729 synthesized, 58,531 final | final-4, census-2 |
-| MBIST passes in simulation of the final netlist | passes on the synthesized and final netlists, and flags a stuck bit in all nine macros | signoff-7, gatesim |
-| Balanced scan chains | 16 chains of 709 or 710 flip-flops, each shifted in simulation | `make check-scan-shift` after signoff-7 |
-| Coverage of lines and branches at least 90% | 100% and 100% | signoff-7, coverage |
+**Release 1.0** is commit 3a863a4 (layout final-4), and `make final` at that
+commit rebuilds it.
+
+| Target (specification, or release 1.1's own goal) | Measured | Release 1.0 | Run |
+|---|---|---|---|
+| Hold buffers on the final layout at most 2,500 (release 1.1) | 1,126 | 5,977 | `make hold-census` in the own checks after signoff-14 (census-6) |
+| Cell area at most 8,780 um², goal `cell_area_um2` (release 1.1) | 8,674.2 um² (goals: `8674.2 (at most 8780)`) | 9,054.9 um² | signoff-14, goals |
+| Peak-workload power at most 28.5 mW, goal `power_mw` (release 1.1) | 28.12 mW at TT (goals: `28.117 (at most 28.5)`) | 28.94 mW | signoff-14, goals and power |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, every mode | +38.1 ps in func and mbist, +697 ps in scan_shift, TNS 0 | +38.0 ps | signoff-14, slack |
+| Hold at SS and FF, every mode | +23.1 ps at SS, +4.7 ps at FF | +38.3, +12.5 ps | signoff-14, slack |
+| Port registers near the mean clock arrival | within 20.4 ps on `clk` (limit 47.2 ps), 0.5 ps on `hclk` | 20.2 ps | signoff-14, clocks |
+| SLVT at most 35% of cells | 6.79% of 53,638 final cells | 6.95% | `make check-slvt` after signoff-14 |
+| Port budgets: fill 520 ps, index 330 ps, request 380 ps, shader 470 ps, AHB 1.1 ns on `hclk` | set from the mean clock arrival in every mode | the same | signoff-14, sdc |
+| Static drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | 0.57% on VDD, 0.55% on VSS at peak-workload power (28.1 mW at TT) | 0.58%, 0.56% | signoff-14, ir and power |
+| Two attributes per cycle without bank conflicts (goal `bench_attributes_per_cycle`) | 2.000 | 2.000 | signoff-14, goals and bench `test=workload` |
+| Resident-line latency at most 15 cycles (goal `bench_max_resident_latency_cycles`) | 14 | 14 | signoff-14, goals and bench `test=latency` |
+| Outline fixed at RTL freeze, bounding box at most 30,328.3 um² (goal `die_area_um2`) | 30,328 um² (174.15 um box, 100.44 um notch, 20,240 um² L) | the same | signoff-14, goals |
+| Starting utilization 52% of the L | 51.9% | the same | place-1 |
+| About 50,000 placed cells | 51,657 placed, 46,729 synthesized, 53,638 final | 58,531 final | final-5 |
+| MBIST passes in simulation of the final netlist | passes on the synthesized and final netlists, and flags a stuck bit in all nine macros | the same | signoff-14, gatesim |
+| Balanced scan chains | 16 chains of 709 or 710 flip-flops, restitched along the tree's leaves, each shifted in simulation | the same lengths | `make check-scan-shift` after signoff-14 |
+| Coverage of lines and branches at least 90% | 100% and 100% | the same | signoff-14, coverage |
 
 ## Hand-off
 
@@ -73,10 +81,12 @@ inputs changes.
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with the grid and scan swap, placement with scan stitching |
 | `make final` | clock trees, routing, ECO, GDS and the layout picture |
 | `make views` | the hand-off views, then `make check-views`, which holds the abstract and GDS to the L, matches the models' pins to the abstract, requires their arcs in the order FF < TT < SS, and times each mode's SDC in the layout timer and in OpenSTA |
-| `make clock-figures`, `make hold-census` | clock insertion at the registers by corner, and the hold buffers by stage, kind and endpoint |
+| `make clock-figures`, `make hold-census` | clock insertion at the registers by corner, and the hold buffers by stage, kind and endpoint, held to release 1.1's 2,500 |
+| `make hold-correlation` | each stage's hold figures on the final layout against a sign-off run's, and the margins they give |
+| `make hold-path` | one endpoint's hold path on the final layout under global routes and extracted wires, clock paths expanded (`HOLD_PATH_ENDPOINT`, `HOLD_PATH_CORNER`) |
 | `make check-formal` | the open-vertex, request-row and stride-edge proofs, each with a case that must fail |
-| `make own-checks` | scan shift, four-state simulation of the RTL and the final netlist, reset release timing, drop map and SLVT share |
-| `make signoff` | the whole sign-off run on the final layout, then the own checks on its results |
+| `make own-checks` | scan shift, four-state simulation of the RTL and the final netlist, reset release timing, drop map, SLVT share and the hold census |
+| `make signoff` | the whole sign-off run on the final layout, then the own checks on its results (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make model` | the Murphi models (outside CI) |
 
 ## Documents
@@ -113,8 +123,8 @@ Nothing is pending in the sign-off. These limits of the evidence remain:
   that an address phase in the first cycle after the fabric reset is kept. The
   sign-off lists this crossing with its reason and doesn't verify it. `make
   check-reset-release` times the release at those flip-flops as an AHB input
-  (0 to 1.1 ns after the mean `hclk` arrival): the least margin is +10.7 ps of
-  hold at FF on final-4. The hand-off Liberty carries setup and hold arcs for
+  (0 to 1.1 ns after the mean `hclk` arrival): the least margin is +10.2 ps of
+  hold at FF on final-5. The hand-off Liberty carries setup and hold arcs for
   `hresetn` against `hclk`, written with that window, so the top can check the
   release.
 - **Request queue rows.** Synthesis warns that the request queue's row reads
@@ -129,20 +139,41 @@ Nothing is pending in the sign-off. These limits of the evidence remain:
 - **Estimates.** The register files have typical-only Liberty views, so
   timing, power and drop at their pins are estimates, derated 10%.
 - **Hand-off views.** The written SDC gives the project's figures in the
-  layout timer, to 0.24 ps at FF. Plain OpenSTA reads it with the netlist and
-  SPEF and gives up to 6.7 ps more setup slack at SS, from its delay
-  calculation on one `OA332x1` arc of the worst path. The abstract's pins carry
-  no antenna figures, the `mbist` mode has no timing model, and the models
-  leave out clock uncertainty and the exceptions that name `-through` or
-  `-to` points. No top-level run has read the views.
+  layout timer, to 0.05 ps at FF, now that it is written with SS and FF
+  loaded together. Plain OpenSTA reads it with the netlist and SPEF and gives
+  0.9 ps more setup slack at SS on final-5 (6.7 ps on final-4, from its delay
+  calculation on one `OA332x1` arc). The abstract's pins carry no antenna
+  figures, the `mbist` mode has no timing model, and the models leave out
+  clock uncertainty and the exceptions that name `-through` or `-to` points.
+  No top-level run has read the views.
 - **Flow figures on port paths.** The ECO stage reads its constraints before
   the routed database has wires, so its port budgets count from a register
-  chosen without them. Its final setup figure, +30.2 ps, is 8.8 ps above what
-  the same timer gives with the register chosen with the wires. The sign-off
-  chooses with the wires and is the judge.
-- **Hold buffers.** 5,977 hold buffers, a tenth of the cells and 3.3% of the
-  power, mostly on scan inputs and behind `fill_data`. A recovery is
-  estimated in `runs/hold_repair.rst` and not made.
-- **Run time.** A whole sign-off run takes about an hour, most of it in the
-  port audit of the `clocks` check.
+  chosen without them; on release 1.0 its final setup figure was 8.8 ps above
+  what the same timer gives with the register chosen with the wires. The
+  route stage now reads its constraints again on its global routes. The
+  sign-off chooses with the wires and is the judge.
+- **Hold repair.** Release 1.1 holds 1,126 hold buffers, about 800 of them on
+  the fill stage's D pins behind `fill_data`. At the sign-off those pins keep
+  11 to 53 ps of hold at FF (median 29 ps) where the route stage repaired to
+  7 ps, so the route stage sees these port paths well below the sign-off.
+  The cause (run hold-path-1): the global routes overestimate the clock
+  wires' delay, more on the fill stage's deep gated branch than at the port
+  budgets' reference register, so these paths read about 8 ps worse there
+  than on extracted wires, and the sign-off's own reference register adds
+  about 6 ps more. A closer clock-wire estimate at the route stage was not
+  tried. Chains are reordered within themselves only, and
+  1,577 links still join two leaves. The margins rest on two layouts
+  (release 1.0's and hold-E's); final-5, measured after the release
+  (correlation-3), lies within them. One endpoint of hold-E fell 16 ps from
+  its global-route figure once routed; the ECO's 4 ps repair mends such
+  endpoints. `runs/hold_recovery.rst` lists what was not done.
+- **Dont-use list.** Each bar carries its reason in `flow/dont_use.tcl`. Two
+  rest on a single run rather than on the cells: the x1p5 sizes (freed in
+  hold-D, whose clock tree came out 300 buffers larger), and the 36 weak
+  sizes without an x1 twin, which stay barred as synthesis bars them. Runs
+  whose placement differed from release 1.0's built trees of 1,116 to 1,130
+  buffers against 816, and the cause was not found.
+- **Run time.** A whole sign-off run takes 40 minutes to an hour (41 minutes
+  in signoff-11, 50 in signoff-14), most of it in the port audit of the
+  `clocks` check.
 - **`LANES` = 3** is not built. Elaboration stops for any value above 2.
