@@ -81,6 +81,13 @@ build/signoff-release`` on signoff-14's build and its recorded
 It took 46.9 minutes (07:46:12 to 08:33:05), and its ``report.json`` gives
 release true.
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of 9a83d3c, with an empty home and the lock
+folder beside it, installed its packages, ran ``make ci`` and passed in 12.1
+minutes (``ci: every step passed``).
+
 Runs before it
 --------------
 
