@@ -11,7 +11,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place picture cts route eco gds final views check-views clock-figures hold-census \
-	hold-correlation hold-path signoff \
+	hold-correlation hold-path check-spares signoff \
 	model clean FORCE
 .DELETE_ON_ERROR:
 all: final
@@ -56,7 +56,7 @@ signoff/bumps.toml: build/floorplan/bumps.toml
 	cp $< $@
 
 # Placement: global placement, scan stitch, repair, timing by mode and the drop estimate
-build/place/inputs.hash: build/floorplan/floorplan.odb $(LAYOUT_COMMON) flow/dont_use.tcl tools/hold_repair.tcl flow/place.tcl flow/scan_stitch.tcl \
+build/place/inputs.hash: build/floorplan/floorplan.odb $(LAYOUT_COMMON) flow/dont_use.tcl tools/hold_repair.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
 		flow/timing_report.tcl flow/ir_estimate.tcl FORCE
 	$(call hash_inputs,$(LAYOUT_VERSION))
 
@@ -251,6 +251,10 @@ hold-path: build/eco/final.odb
 	CORNER=$(HOLD_PATH_CORNER) ENDPOINT='$(HOLD_PATH_ENDPOINT)' ECO_DIR=build/eco $(LAYOUT) flow/hold_path.tcl 2>&1 \
 		| tee build/hold_path/$(HOLD_PATH_CORNER).log
 	grep -q "hold path: extracted wires" build/hold_path/$(HOLD_PATH_CORNER).log
+
+# Count the spares of a final layout by group and kind, and hold them to their places
+check-spares: build/eco/final.odb
+	python3 checks/floorplan.py build/floorplan/floorplan.def $(FINAL_DEF)
 
 # Whole sign-off of the final layout, then the own checks on its results
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.

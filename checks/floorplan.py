@@ -4,13 +4,14 @@
 Holds a floorplan DEF and a placed DEF, with the flow's settings, to the
 floorplan and scan targets: the L outline on the row and site grid, the
 utilization of the L, macro keep-outs and orientation, pin sides, the scan
-chains and the routing layers.
+chains, the spare cells and the routing layers.
 
 Usage: floorplan.py FLOORPLAN_DEF PLACED_DEF [--settings flow/settings.tcl]
 """
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -18,6 +19,10 @@ import sys
 GRID_ROW = 0.27
 GRID_SITE = 0.054
 TOP_SIGNAL_LAYER = 7
+
+# Hold a spare group to about its own width, since the regfile and sequencer centres lie 7 um apart
+UNIT_SPARE_REACH = 3.0
+CONVERTER_SPARE_REACH = 3.0
 
 
 def lef_sizes(paths):
@@ -92,16 +97,82 @@ def read_def(path):
     return design
 
 
+def tcl_words(text):
+    words = []
+    index = 0
+    while True:
+        while index < len(text) and text[index].isspace():
+            index += 1
+        if index == len(text):
+            return words
+
+        # Take a braced word as it stands
+        if text[index] == "{":
+            end = closing_brace(text, index)
+            words.append(text[index + 1:end])
+            index = end + 1
+            if index < len(text) and not text[index].isspace():
+                raise ValueError(f"characters after a closing brace in {text[:40]!r}")
+            continue
+
+        # Take a bare or quoted word with backslash escapes removed
+        quoted = text[index] == '"'
+        if quoted:
+            index += 1
+        word = []
+        while index < len(text) and (text[index] != '"' if quoted else not text[index].isspace()):
+            if text[index] == "\\" and index + 1 < len(text):
+                index += 1
+            word.append(text[index])
+            index += 1
+        if quoted:
+            if index == len(text):
+                raise ValueError(f"unclosed quote in {text[:40]!r}")
+            index += 1
+        words.append("".join(word))
+
+
+def closing_brace(text, start):
+    depth = 0
+    index = start
+    while index < len(text):
+        if text[index] == "\\":
+            index += 2
+            continue
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+        index += 1
+    raise ValueError(f"unbalanced braces in {text[start:start + 40]!r}")
+
+
 def read_settings(path):
-    settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-            if match:
-                try:
-                    settings[match.group(1)] = float(match.group(2))
-                except ValueError:
-                    pass
+        text = handle.read()
+    settings = {}
+    consumed = 0
+    for match in re.finditer(r"^[ \t]*set[ \t]+(\w+)[ \t]+(\S+)", text, re.M):
+        if match.start() < consumed:
+            continue
+        name = match.group(1)
+
+        # Read a braced value as a Tcl list
+        if match.group(2).startswith("{"):
+            try:
+                end = closing_brace(text, match.start(2))
+                settings[name] = tcl_words(text[match.start(2) + 1:end])
+            except ValueError as error:
+                raise SystemExit(f"floorplan: FAIL cannot parse set {name} in {path}: {error}")
+            consumed = end
+            continue
+
+        try:
+            settings[name] = float(match.group(2))
+        except ValueError:
+            pass
     return settings
 
 
@@ -280,16 +351,16 @@ def next_scan_pin(design, loads, net_of, net, end_net):
             continue
         seen.add(current)
         if current == end_net:
-            return "end", None
+            return "end", None, None
         for instance, pin in loads.get(current, []):
             master = design["components"].get(instance, {}).get("master", "")
             if pin == "SI" and master.startswith("SDF"):
-                return "flop", net_of.get((instance, "QN"))
+                return "flop", instance, net_of.get((instance, "QN"))
             if pin == "D" and master.startswith("DLL"):
-                return "latch", net_of.get((instance, "Q"))
+                return "latch", instance, net_of.get((instance, "Q"))
             if pin == "A" and master.startswith(("BUF", "HB", "INV")):
                 frontier.append(net_of.get((instance, "Y")))
-    return None, None
+    return None, None, None
 
 
 def trace_chains(design):
@@ -303,39 +374,213 @@ def trace_chains(design):
     for index in range(16):
         net = net_of.get(("PIN", f"scan_in[{index}]"))
         end_net = net_of.get(("PIN", f"scan_out[{index}]"))
-        count = 0
+        flops = []
         latches = 0
         done = False
-        last = []
         for _ in range(100000):
-            kind, net = next_scan_pin(design, loads, net_of, net, end_net)
+            kind, instance, net = next_scan_pin(design, loads, net_of, net, end_net)
             if kind == "end":
                 done = True
                 break
             if kind is None or net is None:
                 break
             if kind == "flop":
-                count += 1
-                last = [instance for instance, pin in design["nets"].get(net, []) if pin == "QN"]
+                flops.append(instance)
             else:
                 latches += 1
-        chains[index] = (count, latches, done, last[0] if last else "")
+        chains[index] = (len(flops), latches, done, flops[-1] if flops else "", flops)
     return chains
 
 
 def check_chains(report, design, chain_count):
     chains = trace_chains(design)
-    complete = [index for index, (_, _, done, _) in chains.items() if done]
+    complete = [index for index, chain in chains.items() if chain[2]]
     lengths = [chains[index][0] for index in range(chain_count)]
     report.check("chains", len(complete) == chain_count,
                  f"{len(complete)} of {chain_count} chains run from scan_in to scan_out")
-    flops = sum(1 for entry in design["components"].values() if entry["master"].startswith("SDF"))
+
+    # Count spare flops apart, because they are placed for later fixes and join no chain
+    scan_flops = [name for name, entry in design["components"].items() if entry["master"].startswith("SDF")]
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    chained = [name for index in range(chain_count) for name in chains[index][4]]
+    chained_spares = sorted(spare_flops.intersection(chained))
     plain = sum(1 for entry in design["components"].values() if entry["master"].startswith("DFF"))
-    report.check("chain cover", sum(lengths) == flops and plain == 0,
-                 f"{sum(lengths)} flops in chains of {flops} scan flops, {plain} flops without scan")
+    working = len(scan_flops) - len(spare_flops)
+    report.check("chain cover", len(chained) == working and not chained_spares and plain == 0,
+                 f"{len(chained) - len(chained_spares)} flops in chains of {working} scan flops, "
+                 f"{len(chained_spares)} of {len(spare_flops)} spare flops in chains {chained_spares[:3]}, "
+                 f"{plain} flops without scan")
     report.check("chain balance", max(lengths) - min(lengths) <= 1, f"lengths {lengths}")
     endings = [chains[index][3] for index in range(chain_count) if "first_stage" in chains[index][3]]
     report.check("chain ends", not endings, f"{len(endings)} chains end on a synchronizer's first stage {endings[:2]}")
+
+
+def spare_plan(settings):
+    missing = [name for name in ("spare_groups", "spare_units", "spare_converters", "spare_bins",
+                                 "spare_density_groups") if name not in settings]
+    if missing:
+        raise ValueError(f"no {', '.join(missing)} in the settings")
+    for name in ("spare_bins", "spare_density_groups"):
+        if not isinstance(settings[name], float):
+            raise ValueError(f"{name} is not a number: {settings[name]}")
+
+    # Read the cell mix of each group kind
+    kinds = {}
+    groups_setting = settings["spare_groups"]
+    if len(groups_setting) % 2:
+        raise ValueError(f"spare_groups is not a list of kinds and mixes: {groups_setting}")
+    for kind, mix in zip(groups_setting[0::2], groups_setting[1::2]):
+        words = tcl_words(mix)
+        if len(words) % 2 or not all(count.isdigit() for count in words[1::2]):
+            raise ValueError(f"spare kind {kind} is not a list of cells and counts: {mix}")
+        kinds[kind] = {f"{cell}_ASAP7_75t_R": int(count) for cell, count in zip(words[0::2], words[1::2])}
+    for kind in ("general", "converter"):
+        if kind not in kinds:
+            raise ValueError(f"no {kind} kind in spare_groups")
+
+    # Name the groups as the placement names them
+    plan = {}
+    for setting in ("spare_units", "spare_converters"):
+        if len(settings[setting]) % 2:
+            raise ValueError(f"{setting} is not a list of pairs: {settings[setting]}")
+    for name, prefix in zip(settings["spare_units"][0::2], settings["spare_units"][1::2]):
+        plan[name] = {"kind": "general", "unit": prefix}
+    for lane, prefix in zip(settings["spare_converters"][0::2], settings["spare_converters"][1::2]):
+        for quadrant in range(4):
+            plan[f"convert{lane}_{quadrant}"] = {"kind": "converter", "lane": prefix}
+    for index in range(int(settings["spare_density_groups"])):
+        plan[f"density_{index}"] = {"kind": "general"}
+
+    # Add the two ties of each group
+    for group in plan.values():
+        group["cells"] = dict(kinds[group["kind"]])
+        group["cells"]["TIEHIx1_ASAP7_75t_R"] = 1
+        group["cells"]["TIELOx1_ASAP7_75t_R"] = 1
+    return plan
+
+
+def spare_groups(design):
+    groups = {}
+    odd = []
+    for name, entry in design["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        tie = re.match(r"spare_(.+)_tie(hi|lo)$", name)
+        cell = re.match(r"spare_(.+)_([a-z0-9]+)_\d+$", name)
+        master = entry["master"]
+        if tie and master.startswith(f"TIE{tie.group(2).upper()}x1_"):
+            group = tie.group(1)
+        elif cell and master.split("_")[0].lower() == cell.group(2):
+            group = cell.group(1)
+        else:
+            odd.append(f"{name} ({master})")
+            continue
+        groups.setdefault(group, []).append(name)
+    return groups, odd
+
+
+def centre(design, sizes, names):
+    points = []
+    for name in names:
+        entry = design["components"][name]
+        width, height = sizes[entry["master"]]
+        points.append((entry["x"] + width / 2, entry["y"] + height / 2))
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def worst(measures):
+    if not measures:
+        return "none measured"
+    name, distance = max(measures.items(), key=lambda item: item[1])
+    if math.isinf(distance):
+        return f"worst {name}, which has no placed cells"
+    return f"worst {name} at {distance:.1f} um"
+
+
+def check_spares(report, design, settings, sizes, classes):
+    try:
+        plan = spare_plan(settings)
+    except ValueError as error:
+        report.check("spare plan", False, str(error))
+        return
+    groups, odd = spare_groups(design)
+
+    # Count spares by group and cell against the plan
+    off_plan = []
+    for group in sorted(set(plan) | set(groups)):
+        found = {}
+        for name in groups.get(group, []):
+            master = design["components"][name]["master"]
+            found[master] = found.get(master, 0) + 1
+        wanted = plan.get(group, {}).get("cells", {})
+        if found != wanted:
+            difference = {master: f"{found.get(master, 0)} of {wanted.get(master, 0)}"
+                          for master in sorted(set(found) | set(wanted)) if found.get(master) != wanted.get(master)}
+            off_plan.append(f"{group} {difference}")
+    ties = sum(1 for names in groups.values() for name in names if "_tie" in name)
+    spares = sum(len(names) for names in groups.values()) - ties
+    planned = sum(sum(group["cells"].values()) for group in plan.values()) - 2 * len(plan)
+    report.check("spare count", not off_plan and not odd,
+                 f"{spares} spares of {planned} planned and {ties} ties in {len(groups)} of {len(plan)} groups, "
+                 f"{len(off_plan)} off the plan {off_plan[:3]}, {len(odd)} misnamed {odd[:3]}")
+    placed = {group: centre(design, sizes, names) for group, names in groups.items()
+              if group in plan and all(design["components"][name]["x"] is not None for name in names)}
+
+    # Measure unit groups from the centre of their unit's cells
+    unit_distances = {}
+    for group, entry in plan.items():
+        if "unit" not in entry:
+            continue
+        members = [name for name, component in design["components"].items()
+                   if name.startswith(entry["unit"] + ".") and component["x"] is not None
+                   and not classes.get(component["master"], "").startswith("BLOCK")]
+        if group not in placed or not members:
+            unit_distances[group] = float("inf")
+            continue
+        unit_x, unit_y = centre(design, sizes, members)
+        unit_distances[group] = math.hypot(placed[group][0] - unit_x, placed[group][1] - unit_y)
+    report.check("unit spares", max(unit_distances.values(), default=0.0) <= UNIT_SPARE_REACH,
+                 f"{len(unit_distances)} groups held to {UNIT_SPARE_REACH} um from their unit's centre, "
+                 f"{worst(unit_distances)}")
+
+    # Measure converter groups from their lane converter's box
+    lane_distances = {}
+    for group, entry in plan.items():
+        if "lane" not in entry:
+            continue
+        boxes = []
+        for name, component in design["components"].items():
+            if name.startswith(entry["lane"] + ".") and component["x"] is not None:
+                width, height = sizes[component["master"]]
+                boxes.append((component["x"], component["y"], component["x"] + width, component["y"] + height))
+        if group not in placed or not boxes:
+            lane_distances[group] = float("inf")
+            continue
+        x, y = placed[group]
+        outside_x = max(min(box[0] for box in boxes) - x, 0.0, x - max(box[2] for box in boxes))
+        outside_y = max(min(box[1] for box in boxes) - y, 0.0, y - max(box[3] for box in boxes))
+        lane_distances[group] = math.hypot(outside_x, outside_y)
+    report.check("converter spares", max(lane_distances.values(), default=0.0) <= CONVERTER_SPARE_REACH,
+                 f"{len(lane_distances)} groups held to {CONVERTER_SPARE_REACH} um from their converter's box, "
+                 f"{worst(lane_distances)}")
+
+    # Measure the gap between density groups
+    # Groups in different bins lie about a bin apart, so two within half a bin share one.
+    span = max(x for x, _ in design["die"]) - min(x for x, _ in design["die"])
+    least_gap = round(span / settings["spare_bins"] / 2, 1)
+    density = [group for group, entry in plan.items() if "unit" not in entry and "lane" not in entry]
+    gaps = {}
+    for index, first in enumerate(density):
+        for second in density[index + 1:]:
+            if first in placed and second in placed:
+                gap = math.hypot(placed[first][0] - placed[second][0], placed[first][1] - placed[second][1])
+            else:
+                gap = 0.0
+            gaps[f"{first} and {second}"] = gap
+    closest = min(gaps.items(), key=lambda item: item[1]) if gaps else ("none", float("inf"))
+    report.check("density spares", closest[1] >= least_gap,
+                 f"{len(density)} groups held {least_gap} um apart, "
+                 f"closest {closest[0]} at {closest[1]:.1f} um")
 
 
 def check_layers(report, flow_dir):
@@ -379,6 +624,7 @@ def main():
         check_macros(report, placed, geometry, sizes, settings["macro_halo"])
         check_pins(report, placed, geometry)
     check_chains(report, placed, int(settings["chain_count"]))
+    check_spares(report, placed, settings, sizes, classes)
     check_layers(report, os.path.dirname(args.settings))
 
     if report.failures:

@@ -136,7 +136,7 @@ def main():
     # Hold the census to the logs
     placed = int(logs["place"]["place_cells"][-1][0])
     placed_census = sum(int(census[("placement", kind)]["cells"])
-                        for kind in ("clock_buffer", "hold_buffer", "repair_buffer", "port_buffer", "logic"))
+                        for kind in ("clock_buffer", "hold_buffer", "repair_buffer", "port_buffer", "logic", "spare"))
     if placed != placed_census:
         fail(f"place.log gives {placed} cells, the placed DEF {placed_census}")
     for stage, census_stage in CENSUS_STAGES.items():
@@ -151,7 +151,7 @@ def main():
         fail(f"cts.log creates {clock_logged} clock buffers, the layout has {clock_counted}")
 
     # Tabulate the cells by stage and kind
-    kinds = ("clock_buffer", "hold_buffer", "repair_buffer", "port_buffer", "logic")
+    kinds = ("clock_buffer", "hold_buffer", "repair_buffer", "port_buffer", "logic", "spare")
     rows = []
     for kind in kinds + ("fill_tap",):
         row = [kind, census[("placement", kind)]["cells"]]

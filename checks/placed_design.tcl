@@ -51,6 +51,9 @@ foreach line [split [read $handle] "\n"] {
     if {$name eq "" || [string match "Warning:*" $name] || [string match {\[WARNING*} $name]} continue
     if {$mode ne "scan_shift" && [string match */SI $name]} continue
     if {[string match {u_*_reset.u_sync.first_stage*/D} $name]} continue
+
+    # Set aside spare flip-flops, whose clock and inputs are tied until an ECO uses them
+    if {[string match spare_* $name]} continue
     lappend findings $name
 }
 close $handle

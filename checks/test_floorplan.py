@@ -11,6 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOORPLAN = os.path.join(ROOT, "build", "floorplan", "floorplan.def")
 PLACED = os.path.join(ROOT, "build", "place", "placed.def")
 CHECK = os.path.join(ROOT, "checks", "floorplan.py")
+SPARE_FLOP = "spare_ahb_sdfhx1_0"
 
 
 def run_check(floorplan, placed):
@@ -46,3 +47,50 @@ def test_damaged_design_fails(tmp_path, name, pattern, replacement):
     result = run_check(FLOORPLAN, damage(tmp_path, pattern, replacement))
     assert result.returncode == 1
     assert f"FAIL {name}" in result.stdout
+
+
+def rewrite(tmp_path, pattern, replacement):
+    with open(PLACED) as handle:
+        text = handle.read()
+    damaged, count = re.subn(pattern, replacement, text, flags=re.M)
+    assert count, f"nothing matches {pattern}"
+    path = tmp_path / "damaged.def"
+    path.write_text(damaged)
+    return str(path)
+
+
+@pytest.mark.parametrize("name, pattern, replacement", [
+    ("spare count", r"^\s*- spare_regfile_\S+ [^;]*;\n", ""),
+    ("unit spares", r"(- spare_regfile_\S+ \S+ \+ PLACED \( )\d+ \d+", r"\g<1>20000 150000"),
+    ("converter spares", r"(- spare_convert1_3_\S+ \S+ \+ PLACED \( )\d+ \d+", r"\g<1>60000 150000"),
+    ("density spares", r"(- spare_density_2_\S+ \S+ \+ PLACED \( )\d+ \d+", r"\g<1>55000 98000"),
+])
+def test_misplaced_spares_fail(tmp_path, name, pattern, replacement):
+    assert os.path.exists(PLACED), "the placed design is missing: run make place first"
+    result = run_check(FLOORPLAN, rewrite(tmp_path, pattern, replacement))
+    assert result.returncode == 1
+    assert f"FAIL {name}" in result.stdout
+
+
+def test_spare_flop_in_chain_fails(tmp_path):
+    assert os.path.exists(PLACED), "the placed design is missing: run make place first"
+    with open(PLACED) as handle:
+        text = handle.read()
+
+    # Take the spare flop off its tie
+    tie = f"( {SPARE_FLOP} SI )"
+    assert text.count(tie) == 1
+    text = text.replace(tie, "")
+
+    # Put it between the first two flops of a chain link
+    link = re.search(r"\( (\S+) QN \) \( (\S+) SI \)", text)
+    assert link, "no chain link found"
+    text = text.replace(link.group(0), f"( {link.group(1)} QN ) ( {SPARE_FLOP} SI )", 1)
+    added = f"    - spare_chain_link ( {SPARE_FLOP} QN ) ( {link.group(2)} SI ) ;\n"
+    text = text.replace("\nEND NETS", "\n" + added + "END NETS", 1)
+    path = tmp_path / "damaged.def"
+    path.write_text(text)
+
+    result = run_check(FLOORPLAN, str(path))
+    assert result.returncode == 1
+    assert "FAIL chain cover" in result.stdout

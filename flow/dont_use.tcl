@@ -1,8 +1,4 @@
-# Cells that the layout's repairs may not use, each with its reason
-#
-# The figures behind the reasons are those of flow/dont_use_report.py on the
-# kit's Liberty and LEF (its table is in runs/hold_recovery.rst). Synthesis
-# keeps its own list, so the netlist is that of release 1.0.
+# Cells barred from repair
 
 set barred_cells {
     DFFHQx4_*     {no scan twin: every flip-flop is an SDFH after the scan swap}

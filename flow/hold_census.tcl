@@ -63,6 +63,9 @@ foreach scene {func_fast scan_shift_fast} {
 proc cell_kind {name master} {
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} { return fill_tap }
     if {[regexp {^fakeregfile} $master]} { return macro }
+
+    # Count spares and their ties apart, because they serve later ECOs and no timing
+    if {[regexp {^spare_} $name]} { return spare }
     if {[regexp {^(clkbuf_|macro_clock_buffer_)} $name]} { return clock_buffer }
     if {[regexp {^hold[0-9]+$} $name]} { return hold_buffer }
     if {[regexp {^(rebuffer|load_slew|split|wire|max_cap|max_length)[0-9]+$} $name]} { return repair_buffer }
@@ -70,7 +73,7 @@ proc cell_kind {name master} {
     if {[regexp {^_|[.$]|^remap[0-9]+$|^scan_lockup_} $name]} { return logic }
     fail "no kind for cell $name ($master)"
 }
-set kinds {clock_buffer hold_buffer repair_buffer port_buffer logic fill_tap macro}
+set kinds {clock_buffer hold_buffer repair_buffer port_buffer logic spare fill_tap macro}
 
 # Read the cells of each stage's DEF
 proc def_cells {path} {

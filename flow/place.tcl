@@ -28,6 +28,9 @@ global_placement -timing_driven -virtual_cts -density $placement_density
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
+# Add the spare cells, which the next legalization places
+source flow/spares.tcl
+
 # Buffer the ports and the scan enable, then legalize
 puts "place: port buffers and design repair"
 buffer_ports

@@ -1,17 +1,4 @@
-# Scan chains restitched along the clock tree's leaves
-#
-# The placement stage stitches each chain by location, before the clock tree
-# exists, so neighbours in a chain hang on different leaves of the tree. A
-# shift path between two leaves sees the spread of their arrivals and the
-# derates of every buffer below their common point, and needs hold buffers.
-# Here each chain keeps its registers, its length, its lockup latches and both
-# ends, and only the order inside each run of one clock changes: a run goes
-# through the registers of one leaf net before it moves on to the nearest
-# register of another. A synchronizer's first stage keeps its second stage
-# right behind it.
-#
-# Reads PLACE_DIR/scan_chains.txt, writes RESULTS_DIR/scan_chains.txt in the
-# same form.
+# Scan chains along the clock tree's leaves
 
 proc restitch_fail {message} {
     error "scan restitch: $message"
@@ -182,6 +169,9 @@ while {$changed} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![string match BUF* $master] && ![string match HB* $master]} continue
+
+        # Keep spare buffers, which have no load until an ECO uses them
+        if {[string match spare_* [$inst getName]]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL"} continue
         if {[llength [$output getITerms]] <= 1 && ![llength [$output getBTerms]] \

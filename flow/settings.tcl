@@ -30,6 +30,18 @@ set m9_pitch [expr {$bump_pitch / 8}]
 # Placement
 set placement_density 0.62
 
+# Spare cells by group kind, with one TIEHI and one TIELO a group
+# A converter group holds the gates of one component's change of the first
+# stage (specification, section Size).
+set spare_groups {
+    general {INVx1 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XOR2x1 1 BUFx2 1 SDFHx1 1}
+    converter {NAND2x1 9 NOR2x1 7 INVx1 3 AOI22x1 1 OAI22x1 1 XOR2x1 1}
+}
+set spare_units {ahb u_ahb_slave regfile u_regfile sequencer u_sequencer}
+set spare_converters {0 {g_lane_back\[0\].u_convert} 1 {g_lane_back\[1\].u_convert}}
+set spare_bins 8
+set spare_density_groups 6
+
 # Scan
 set chain_count 16
 
