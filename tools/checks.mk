@@ -13,57 +13,60 @@ HRESETN_MIN_DELAY ?= 0
 IR_SUPPLY_VOLTS ?= 0.70
 IR_INPUT ?= $(firstword $(wildcard build/signoff/vaf/ir) build/place)
 FINAL_DEF ?= build/eco/final.def
+LAYOUT_DIR ?= build/eco
+CHECKS_DIR ?= build
+FOUR_STATE_RTL ?= $(RTL)
 
 .PHONY: own-checks check-scan-shift check-four-state check-four-state-netlist check-reset-release check-ir-map \
 	check-slvt
 
 own-checks: check-scan-shift check-four-state check-four-state-netlist check-reset-release check-ir-map check-slvt \
-	hold-census
+	hold-census check-spares
 	@echo "own checks: every check passed"
 
 # Shift through every chain of the final netlist with the kit's cell models, timing off
 # Poppy runs the kit's UDP cell models directly, so no other simulator is needed here.
 check-scan-shift:
-	@mkdir -p build/scan_shift
+	@mkdir -p $(CHECKS_DIR)/scan_shift
 	python3 checks/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-		--kit $(KIT_CELL_MODELS) --bench checks/scan_shift_tb.sv --out build/scan_shift \
+		--kit $(KIT_CELL_MODELS) --bench checks/scan_shift_tb.sv --out $(CHECKS_DIR)/scan_shift \
 		sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
-	$(POPPY) --version | tee build/scan_shift/simulator.txt
-	$(POPPY) sim -f build/scan_shift/files.f --top scan_shift_tb -nospecify --threads 2 \
-		+chains=build/scan_shift/chains.mem +seed=$(SCAN_SEED) 2>&1 | tee build/scan_shift/scan_shift.log
-	python3 checks/scan_shift.py report build/scan_shift/scan_shift.log
+	$(POPPY) --version | tee $(CHECKS_DIR)/scan_shift/simulator.txt
+	$(POPPY) sim -f $(CHECKS_DIR)/scan_shift/files.f --top scan_shift_tb -nospecify --threads 2 \
+		+chains=$(CHECKS_DIR)/scan_shift/chains.mem +seed=$(SCAN_SEED) 2>&1 | tee $(CHECKS_DIR)/scan_shift/scan_shift.log
+	python3 checks/scan_shift.py report $(CHECKS_DIR)/scan_shift/scan_shift.log
 
 # Run the RTL in four states from reset through idle and two vertices
 check-four-state:
-	@mkdir -p build/four_state
-	$(POPPY) sim $(FOUR_STATE_OPTIONS) $(RTL) sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v sim/icg_model.v \
+	@mkdir -p $(CHECKS_DIR)/four_state
+	$(POPPY) sim $(FOUR_STATE_OPTIONS) $(FOUR_STATE_RTL) sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v sim/icg_model.v \
 		checks/four_state_tb.sv --top four_state_tb --seed $(FOUR_STATE_SEED) --threads 2 \
-		2>&1 | tee build/four_state/four_state.log
-	grep -q "^four state: PASS" build/four_state/four_state.log
+		2>&1 | tee $(CHECKS_DIR)/four_state/four_state.log
+	grep -q "^four state: PASS" $(CHECKS_DIR)/four_state/four_state.log
 
 # Run the same bench on the final netlist with the kit's cell models, from X and timing off
 check-four-state-netlist:
-	@mkdir -p build/four_state_netlist
+	@mkdir -p $(CHECKS_DIR)/four_state_netlist
 	python3 checks/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-		--kit $(KIT_CELL_MODELS) --bench checks/four_state_tb.sv --out build/four_state_netlist \
+		--kit $(KIT_CELL_MODELS) --bench checks/four_state_tb.sv --out $(CHECKS_DIR)/four_state_netlist \
 		sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
-	$(POPPY) sim -f build/four_state_netlist/files.f --top four_state_tb -nospecify --seed $(FOUR_STATE_SEED) \
-		--threads 2 $(FOUR_STATE_NETLIST_OPTIONS) 2>&1 | tee build/four_state_netlist/four_state.log
-	grep -q "^four state: PASS" build/four_state_netlist/four_state.log
+	$(POPPY) sim -f $(CHECKS_DIR)/four_state_netlist/files.f --top four_state_tb -nospecify --seed $(FOUR_STATE_SEED) \
+		--threads 2 $(FOUR_STATE_NETLIST_OPTIONS) 2>&1 | tee $(CHECKS_DIR)/four_state_netlist/four_state.log
+	grep -q "^four state: PASS" $(CHECKS_DIR)/four_state_netlist/four_state.log
 
 # Time the fabric reset's release at the raw-reset registers at both corners
 check-reset-release:
-	@mkdir -p build/reset_release
+	@mkdir -p $(CHECKS_DIR)/reset_release
 	for corner in SS FF; do \
-		CORNER=$$corner ECO_DIR=build/eco HRESETN_MIN_DELAY=$(HRESETN_MIN_DELAY) $(LAYOUT) flow/reset_release.tcl \
-			2>&1 | tee build/reset_release/$$corner.log; \
-		grep -q "^reset release: PASS" build/reset_release/$$corner.log || exit 1; \
+		CORNER=$$corner ECO_DIR=$(LAYOUT_DIR) HRESETN_MIN_DELAY=$(HRESETN_MIN_DELAY) $(LAYOUT) flow/reset_release.tcl \
+			2>&1 | tee $(CHECKS_DIR)/reset_release/$$corner.log; \
+		grep -q "^reset release: PASS" $(CHECKS_DIR)/reset_release/$$corner.log || exit 1; \
 	done
 
 # Draw each rail's drop over the outline with the bumps
 check-ir-map:
 	$(CHECKS_PYTHON) checks/ir_map.py --input $(IR_INPUT) --bumps signoff/bumps.toml --def $(FINAL_DEF) \
-		--supply $(IR_SUPPLY_VOLTS) --out build/ir
+		--supply $(IR_SUPPLY_VOLTS) --out $(CHECKS_DIR)/ir
 
 # Hold the SLVT share of the final cells to the specification's limit
 check-slvt:

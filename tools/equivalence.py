@@ -92,7 +92,7 @@ def main():
 
     # Write the reference without the scan outputs
     say(f"writing the reference of the RTL in {folder}")
-    with open("design.json") as handle:
+    with open(os.environ.get("DESIGN", "design.json")) as handle:
         rtl = json.load(handle)["files"]
     reference = [GATESYN, "ref", "--top", "vaf", "--lib", cells[4]]
     for macro in macros:
