@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture cts route eco gds final views check-views clock-figures hold-census \
+.PHONY: all synth floorplan place picture cts route eco gds final nan-eco eco-cone views check-views clock-figures hold-census \
 	hold-correlation hold-path check-spares signoff \
 	model clean FORCE
 .DELETE_ON_ERROR:
@@ -115,24 +115,51 @@ gds: build/gds/vaf.gds
 build/eco/final.png: build/eco/final.odb flow/picture.tcl
 	DEF=build/eco/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-# Floorplan picture for the README, committed
-runs/layout.png: build/eco/final.odb flow/floorplan_picture.py
-	$(PYTHON_EXE) flow/floorplan_picture.py build/eco/final.def $@
+# Floorplan picture of the ECO's layout for the README, spares marked, committed
+runs/layout.png: build/nan_eco/final.odb flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py build/nan_eco/final.def $@ build/nan_eco/spare_map.tsv
 
 final: build/gds/vaf.gds build/eco/final.png signoff/bumps.toml
 
-# Hand-off views: netlist, parasitics, abstract, timing models and constraints by mode
+# Metal-only ECO of release 1.2 on the base's spare cells: FLOAT16 NaN quieting
+build/nan_eco/inputs.hash: build/eco/final.odb $(LAYOUT_COMMON) flow/scenes.tcl flow/nan_eco.tcl tools/extraction.tcl FORCE
+	$(call hash_inputs,$(LAYOUT_VERSION))
+
+build/nan_eco/final.odb: build/nan_eco/inputs.hash
+	BASE_DIR=build/eco RESULTS_DIR=build/nan_eco $(LAYOUT) flow/nan_eco.tcl 2>&1 | tee build/nan_eco/nan_eco.log
+
+build/nan_eco/vaf.gds: build/nan_eco/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py build/nan_eco/final.def $@ 2>&1 | tee build/nan_eco/gds.log
+
+nan-eco: build/nan_eco/vaf.gds
+
+# The change's cone: the base's final netlist against the patched synthesis, in the sign-off's
+# equivalence check, must differ at the eight payload registers of mantissa bit 22 alone
+build/cone/vaf_cone.toml: signoff/vaf_eco.toml
+	@mkdir -p build/cone
+	sed 's#^def = "build/nan_eco/final.def"#def = "build/eco/final.def"#; /^\[frozen\]/,/^layers/d' $< > $@
+	grep -q '^def = "build/eco/final.def"' $@
+
+eco-cone: build/cone/vaf_cone.toml build/eco/final.odb build/patched_synth/vaf.v
+	signoff run build/cone/vaf_cone.toml --only equiv --out build/cone/signoff 2>&1 | tee build/cone/signoff.log || true
+	python3 eco/cone.py build/cone/signoff/equiv/points.txt
+	! python3 eco/cone.py tests/cases/cone_points_extra.txt > build/cone/extra.log
+	grep -q "differs outside the change" build/cone/extra.log
+	@echo "cone: a register that differs outside the change fails, as it must"
+
+# Hand-off views of release 1.2 from the ECO's layout: netlist, parasitics, abstract, timing models and constraints by mode
+VIEW_LAYOUT := build/nan_eco
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 VIEW_MODELS := func:SS:vaf_SS func:TT:vaf_TT func:FF:vaf_FF scan_shift:SS:vaf_scan_shift_SS scan_shift:FF:vaf_scan_shift_FF
 VIEW_MODES := func mbist scan_shift
 
-build/views/vaf.spef: build/eco/final.odb flow/libraries.tcl flow/views_extract.tcl
+build/views/vaf.spef: $(VIEW_LAYOUT)/final.odb flow/libraries.tcl flow/views_extract.tcl
 	@mkdir -p build/views
-	ECO_DIR=build/eco RESULTS_DIR=build/views $(LAYOUT) flow/views_extract.tcl 2>&1 | tee build/views/extract.log
+	ECO_DIR=$(VIEW_LAYOUT) RESULTS_DIR=build/views $(LAYOUT) flow/views_extract.tcl 2>&1 | tee build/views/extract.log
 
-build/views/vaf.lef: build/eco/final.odb flow/abstract.py
+build/views/vaf.lef: $(VIEW_LAYOUT)/final.odb flow/abstract.py
 	@mkdir -p build/views
-	$(PYTHON_EXE) flow/abstract.py --def build/eco/final.def --tech $(KIT_TECH_LEF) --out $@ 2>&1 \
+	$(PYTHON_EXE) flow/abstract.py --def $(VIEW_LAYOUT)/final.def --tech $(KIT_TECH_LEF) --out $@ 2>&1 \
 		| tee build/views/abstract.log
 
 # Run-time copy of the kit's technology LEF with its OVERLAP layer, which the abstract's outline is drawn on
@@ -158,7 +185,7 @@ build/views/vaf_SS.lib: build/views/vaf.spef build/views/func_view.sdc build/vie
 		flow/libraries.tcl flow/view_parasitics.tcl flow/views.tcl
 	for view in $(VIEW_MODELS); do \
 		IFS=: read mode corner library <<< "$$view"; \
-		CORNER=$$corner MODE=$$mode LIBRARY=$$library VIEW_SDC=build/views/$${mode}_view.sdc ECO_DIR=build/eco \
+		CORNER=$$corner MODE=$$mode LIBRARY=$$library VIEW_SDC=build/views/$${mode}_view.sdc ECO_DIR=$(VIEW_LAYOUT) \
 			RESULTS_DIR=build/views $(LAYOUT) flow/views.tcl 2>&1 | tee build/views/$$library.log || exit 1; \
 	done
 
@@ -167,17 +194,17 @@ build/views/sdc/func.sdc: build/views/vaf.spef $(CONSTRAINTS) flow/libraries.tcl
 		flow/view_constraints.tcl flow/view_constraints_write.tcl
 	@mkdir -p build/views/sdc build/views/timing
 	for mode in $(VIEW_MODES); do \
-		MODE=$$mode SDC=constraints/$$mode.sdc WRITE_SDC=build/views/sdc/$$mode.sdc ECO_DIR=build/eco \
+		MODE=$$mode SDC=constraints/$$mode.sdc WRITE_SDC=build/views/sdc/$$mode.sdc ECO_DIR=$(VIEW_LAYOUT) \
 			RESULTS_DIR=build/views $(LAYOUT) flow/view_constraints_write.tcl 2>&1 \
 			| tee build/views/sdc/$${mode}_write.log || exit 1; \
 		CORNER=SS MODE=$$mode SDC=constraints/$$mode.sdc LABEL=project \
-			ECO_DIR=build/eco RESULTS_DIR=build/views $(LAYOUT) flow/view_constraints.tcl 2>&1 \
+			ECO_DIR=$(VIEW_LAYOUT) RESULTS_DIR=build/views $(LAYOUT) flow/view_constraints.tcl 2>&1 \
 			| tee build/views/timing/$${mode}_SS_project.log || exit 1; \
-		CORNER=FF MODE=$$mode SDC=constraints/$$mode.sdc LABEL=project ECO_DIR=build/eco RESULTS_DIR=build/views \
+		CORNER=FF MODE=$$mode SDC=constraints/$$mode.sdc LABEL=project ECO_DIR=$(VIEW_LAYOUT) RESULTS_DIR=build/views \
 			$(LAYOUT) flow/view_constraints.tcl 2>&1 | tee build/views/timing/$${mode}_FF_project.log || exit 1; \
 	done
 
-views: build/gds/vaf.gds build/views/vaf_SS.lib build/views/vaf.lef build/views/sdc/func.sdc check-views
+views: $(VIEW_LAYOUT)/vaf.gds build/views/vaf_SS.lib build/views/vaf.lef build/views/sdc/func.sdc check-views
 
 # Check the views, and see a slow view passed off as the fast one and the bounding-box abstract fail
 VIEW_ARGUMENTS := --lef build/views/vaf.lef --view TT build/views/vaf_TT.lib --view SS build/views/vaf_SS.lib \
@@ -189,15 +216,15 @@ check-views: build/views/vaf_SS.lib build/views/vaf.lef build/views/sdc/func.sdc
 	python3 checks/views.py $(VIEW_ARGUMENTS) --view FF build/views/slow_as_fast.lib > build/views/slow_as_fast.log || true
 	grep -q "not in the corners' order" build/views/slow_as_fast.log
 	@echo "views: the slow view passed off as the fast one fails, as it must"
-	$(PYTHON_EXE) checks/abstract.py --lef build/views/vaf.lef --def build/eco/final.def --gds build/gds/vaf.gds
-	$(PYTHON_EXE) checks/abstract.py --lef build/views/box_abstract.lef --def build/eco/final.def \
+	$(PYTHON_EXE) checks/abstract.py --lef build/views/vaf.lef --def $(VIEW_LAYOUT)/final.def --gds $(VIEW_LAYOUT)/vaf.gds
+	$(PYTHON_EXE) checks/abstract.py --lef build/views/box_abstract.lef --def $(VIEW_LAYOUT)/final.def \
 		> build/views/box_abstract.log || true
 	grep -q "no OVERLAP layer" build/views/box_abstract.log
 	grep -q "can't be reached" build/views/box_abstract.log
 	@echo "views: the layout tool's bounding-box abstract fails, as it must"
 	TECH_LEF=build/views/tech_overlap.lef ABSTRACT=build/views/vaf.lef openroad -no_init -exit checks/abstract_read.tcl
 	for mode in $(VIEW_MODES); do for corner in SS FF; do \
-		CORNER=$$corner MODE=$$mode SDC=build/views/sdc/$$mode.sdc LABEL=hand-off ECO_DIR=build/eco \
+		CORNER=$$corner MODE=$$mode SDC=build/views/sdc/$$mode.sdc LABEL=hand-off ECO_DIR=$(VIEW_LAYOUT) \
 			RESULTS_DIR=build/views $(LAYOUT) flow/view_constraints.tcl 2>&1 \
 			| tee build/views/timing/$${mode}_$${corner}_hand-off.log || exit 1; \
 		CORNER=$$corner MODE=$$mode VIEWS_DIR=build/views sta -no_init -no_splash -threads 4 -exit checks/sdc_replay.tcl \
@@ -224,10 +251,11 @@ SIGNOFF_FIGURES ?= build/signoff/vaf/report.json
 MAX_HOLD_BUFFERS ?= 2500
 
 hold-census: build/eco/final.odb
-	@mkdir -p build/hold_census
-	ECO_DIR=build/eco RESULTS_DIR=build/hold_census $(LAYOUT) flow/hold_census.tcl 2>&1 | tee build/hold_census/census.log
+	@mkdir -p $(CHECKS_DIR)/hold_census
+	ECO_DIR=$(LAYOUT_DIR) RESULTS_DIR=$(CHECKS_DIR)/hold_census $(LAYOUT) flow/hold_census.tcl 2>&1 \
+		| tee $(CHECKS_DIR)/hold_census/census.log
 	python3 checks/hold_census.py --place-log build/place/place.log --cts-log build/cts/cts.log \
-		--route-log build/route/route.log --eco-log build/eco/eco.log --census build/hold_census \
+		--route-log build/route/route.log --eco-log build/eco/eco.log --census $(CHECKS_DIR)/hold_census \
 		--signoff-figures $(SIGNOFF_FIGURES) --power-table $(POWER_TABLE) --max-hold-buffers $(MAX_HOLD_BUFFERS)
 
 # Hold slack of the final layout under each stage's parasitics against a sign-off run's, one session a corner
@@ -256,13 +284,22 @@ hold-path: build/eco/final.odb
 check-spares: build/eco/final.odb
 	python3 checks/floorplan.py build/floorplan/floorplan.def $(FINAL_DEF)
 
-# Whole sign-off of the final layout, then the own checks on its results
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# Whole sign-off of the base and of the ECO, each followed by the own checks on its results
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from both runs.
 SIGNOFF_ARGS ?=
 
-signoff: final
+signoff: final nan-eco patched-synth
 	signoff run signoff/vaf.toml $(SIGNOFF_ARGS)
 	$(MAKE) own-checks IR_INPUT=build/signoff/vaf/ir
+	$(MAKE) eco-cone
+	signoff run signoff/vaf_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) own-checks $(ECO_CHECKS)
+	$(MAKE) equivalence-eco
+
+# The own checks on the ECO's layout, netlist and patched RTL, in a folder of their own
+ECO_CHECKS = LAYOUT_DIR=build/nan_eco CHECKS_DIR=build/nan_eco/checks SCAN_NETLIST=build/nan_eco/final.v \
+	FINAL_DEF=build/nan_eco/final.def IR_INPUT=build/signoff/vaf_eco/ir FOUR_STATE_RTL='$$(PATCHED_RTL)' \
+	POWER_TABLE=build/signoff/vaf_eco/power/instances.tsv SIGNOFF_FIGURES=build/signoff/vaf_eco/report.json
 
 # Protocol models
 model:
@@ -274,3 +311,4 @@ clean:
 include tools/equivalence.mk
 include checks/ci.mk
 include tools/checks.mk
+include eco/eco.mk

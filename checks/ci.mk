@@ -1,18 +1,26 @@
 # Continuous integration
 
-.PHONY: ci ci-model ci-bench ci-flow ci-placed-design ci-early ci-floorplan check-formal check-open-vertex \
+.PHONY: ci ci-model ci-benches ci-bench ci-eco-bench ci-flow ci-placed-design ci-early ci-floorplan check-formal check-open-vertex \
 	check-request-rows check-stride-edge
 
-ci: ci-model check-formal ci-bench ci-flow ci-placed-design equivalence-placed ci-early ci-floorplan
+ci: ci-model check-formal ci-benches ci-flow ci-placed-design equivalence-placed ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 # Test the reference model
 ci-model:
 	python3 -m pytest -q model/test_model.py
 
+# Run the base's and the ECO's benches side by side
+ci-benches:
+	$(MAKE) -j2 ci-bench ci-eco-bench
+
 # Run the bench, its coverage and mutants through the sign-off
 ci-bench:
 	signoff run signoff/vaf.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+# Run the bench, its coverage and mutants on the patched copy of the FLOAT16 NaN ECO
+ci-eco-bench: build/patched/design.json check-patched-model
+	signoff run signoff/vaf_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
 
 # Run the flow through placement
 ci-flow:

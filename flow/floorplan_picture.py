@@ -29,6 +29,9 @@ MACRO_KINDS = {
 }
 
 DENSITY_SHADES = ["#f3f3f3", "#e8e8e8", "#dcdcdc", "#cfcfcf"]
+SPARE_COLOUR = "#2b8a3e"
+USED_SPARE_COLOUR = "#c2255c"
+SPARE_MARK = 0.8
 
 
 def fail(message):
@@ -126,11 +129,26 @@ def orient_size(size, orientation):
 flow_home = os.environ.get("FLOW_HOME")
 if not flow_home:
     fail("FLOW_HOME is not set, so the kit's LEF can't be found")
-if len(sys.argv) != 3:
-    fail("usage: floorplan_picture.py DEF PNG")
+if len(sys.argv) not in (3, 4):
+    fail("usage: floorplan_picture.py DEF PNG [SPARE_MAP]")
 definition, picture = sys.argv[1:3]
 if not os.path.isfile(definition):
     fail(f"{definition} does not exist")
+
+# Read the spares that an ECO used, from its spare map
+used_spares = set()
+if len(sys.argv) == 4:
+    with open(sys.argv[3]) as handle:
+        header = handle.readline()
+        while header.startswith("#"):
+            header = handle.readline()
+        header = header.rstrip("\n").split("\t")
+        if "spare" not in header:
+            fail(f"{sys.argv[3]} has no spare column")
+        for line in handle:
+            used_spares.add(line.rstrip("\n").split("\t")[header.index("spare")])
+    if not used_spares:
+        fail(f"{sys.argv[3]} lists no spare")
 lef_paths = sorted(glob.glob(os.path.join(flow_home, "platforms", "asap7", "lef", "*.lef")))
 sizes, classes = read_lef_sizes(lef_paths)
 for master in MACRO_KINDS:
@@ -147,6 +165,7 @@ print(f"floorplan_picture: {definition}: design {design}, outline of {len(die)} 
 
 # Sort the placed components into macros and logic cells
 macros = []
+spares = []
 cell_area = {}
 unplaced = 0
 for words in statements(sections["COMPONENTS"]):
@@ -164,6 +183,8 @@ for words in statements(sections["COMPONENTS"]):
     rectangle = db.Box(x, y, x + round(width * MICRONS), y + round(height * MICRONS))
     if master.startswith("fakeregfile_"):
         macros.append((name, master, rectangle))
+    elif name.startswith("spare_") and not master.startswith("TIE"):
+        spares.append((name, rectangle))
     elif classes.get(master, "").split()[:2] not in (["CORE", "SPACER"], ["CORE", "WELLTAP"]):
         key = (int(rectangle.center().x // (BIN * MICRONS)), int(rectangle.center().y // (BIN * MICRONS)))
         cell_area[key] = cell_area.get(key, 0) + rectangle.area()
@@ -171,7 +192,11 @@ if not macros:
     fail(f"{definition} places no macro (master fakeregfile_*)")
 if unplaced:
     print(f"floorplan_picture: warning: {unplaced} components without a placement are left out")
-print(f"floorplan_picture: {len(macros)} macros, logic cells in {len(cell_area)} bins of {BIN} um")
+missing = used_spares - {name for name, rectangle in spares}
+if missing:
+    fail(f"{len(missing)} used spares are not in {definition}, first {sorted(missing)[0]}")
+print(f"floorplan_picture: {len(macros)} macros, logic cells in {len(cell_area)} bins of {BIN} um, "
+      f"{len(spares)} spare cells, {len(used_spares)} of them used")
 
 # Group the signal pins by interface
 pins = []
@@ -239,6 +264,8 @@ outline_layer = add_layer("#ffffff", "#404040", width=2, dither=1)
 macro_layers = {master: add_layer(colour, "#202020", width=1) for master, (label, colour) in MACRO_KINDS.items()}
 other_macro_layer = add_layer("#808080", "#202020", width=1)
 pin_layers = [add_layer(colour) for label, prefixes, names, colour in PIN_GROUPS]
+spare_layer = add_layer(SPARE_COLOUR)
+used_spare_layer = add_layer(USED_SPARE_COLOUR)
 label_layer = add_layer("#ffffff")
 region_layer = add_layer("#7a7a7a")
 text_layer = add_layer("#303030")
@@ -262,6 +289,13 @@ for name, master, rectangle in macros:
     label = f"bank {number.group(1)}" if kind == "line buffer bank" and number else kind.split()[-1]
     center = rectangle.center()
     write_text(label_layer, label, center.x / MICRONS, center.y / MICRONS, 3.0, rotate=True, centered=True)
+
+# Mark each spare cell, the used ones in their own colour
+mark = round(SPARE_MARK * MICRONS / 2)
+for name, rectangle in spares:
+    center = rectangle.center()
+    layer = used_spare_layer if name in used_spares else spare_layer
+    top.shapes(layer).insert(db.Box(center.x - mark, center.y - mark, center.x + mark, center.y + mark))
 
 # Name the channels between macros of one row
 row = sorted((rectangle for name, master, rectangle in macros), key=lambda rectangle: (rectangle.bottom, rectangle.left))
@@ -300,6 +334,10 @@ entries = [(macro_layers[master], f"{label} ({sum(1 for macro in macros if macro
            for master, (label, colour) in MACRO_KINDS.items()]
 entries.append((density_layers, "standard cells by density"))
 entries += [(pin_layers[index], f"{label} pins ({counts[index]})") for index, (label, prefixes, names, colour) in enumerate(PIN_GROUPS)]
+if spares:
+    entries.append((spare_layer, f"spare cells ({len(spares) - len(used_spares)} free)"))
+if used_spares:
+    entries.append((used_spare_layer, f"spares used by the ECO ({len(used_spares)})"))
 for layer, text in entries:
     shades = layer if isinstance(layer, list) else [layer]
     for i, shade in enumerate(shades):
