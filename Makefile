@@ -238,10 +238,10 @@ check-views: build/views/vaf_SS.lib build/views/vaf.lef build/views/sdc/func.sdc
 
 # Insertion delay of both clocks at the registers of the final layout, one session a corner
 clock-figures: build/eco/final.odb
-	@mkdir -p build/clock_figures
+	@mkdir -p $(CHECKS_DIR)/clock_figures
 	for corner in SS TT FF; do \
-		CORNER=$$corner ECO_DIR=build/eco RESULTS_DIR=build/clock_figures $(LAYOUT) flow/clock_figures.tcl \
-			2>&1 | tee build/clock_figures/$$corner.log || exit 1; \
+		CORNER=$$corner ECO_DIR=$(LAYOUT_DIR) RESULTS_DIR=$(CHECKS_DIR)/clock_figures $(LAYOUT) flow/clock_figures.tcl \
+			2>&1 | tee $(CHECKS_DIR)/clock_figures/$$corner.log || exit 1; \
 	done
 
 # Hold buffers of the final layout by stage, kind and endpoint, with a sign-off run's power

@@ -194,3 +194,219 @@ flow run that must show the fix. Their results are recorded with the runs.
      - The address phase is captured during the reset's release delay, and its
        data phase waits until the reset ends before the access is performed.
      - ``test=fabric_reset``
+
+Release 1.2 plan
+================
+
+The plan of release 1.2 (spare cells in the base layout, then FLOAT16 NaN
+quieting as a metal-only ECO on them) was read twice by working cases through
+it. The first reading gave E1 to E5. The second, by a reader given only the
+requirements and the written plan, gave F1 to F25, and worked the gate list
+through 0x7C01, 0xFC00, 0x7E00, 0x7DFF, 0x7D00, 0xFE01, 0x3C00, a FLOAT32 word,
+a word with both FLOAT16 and FLOAT32 set, an invalid lane and an absent
+component, each giving ``old | X`` as planned. Runs are named as in the run
+table of ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A spare flip-flop with a tied clock, inserted before the stitch, stops
+       it. Inserted after it, it fails the chain cover, the placed-design
+       check and the hold census.
+     - serious
+     - Spares go in after the stitch under the prefix ``spare_``, and each own
+       script sets the prefix aside with its reason.
+     - CI floorplan and placed-design checks on base-2, census-8
+   * - E2
+     - 536 spares with a tie for each input take about 133 um², more than
+       the 105.8 um² left below the area goal.
+     - serious
+     - 275 spares in 17 groups with one tie pair a group, 29.5 um², derived in
+       the Size section.
+     - ``goals`` of the base's sign-off (``cell_area_um2``)
+   * - E3
+     - The patched bench read the old vectors from the project's root and
+       expected a signaling NaN to stay signaling.
+     - serious
+     - The copy's bench reads the copy's vectors, which the patched model
+       writes.
+     - ``bench`` of the ECO configuration
+   * - E4
+     - The sign-off can't read the router's own database as a frozen start.
+     - serious
+     - The start is the base's final DEF. The ECO writes its DEF, GDS and
+       netlist under ``build/nan_eco``.
+     - ``frozen`` in the ECO's sign-off
+   * - E5
+     - CI ran mutants on the base only, while the release ships the patched
+       converter.
+     - moderate
+     - CI runs lock, design, bench, coverage and mutants on the ECO
+       configuration too.
+     - the CI run of the release
+   * - F1
+     - A stalled first stage held by a multiplexer ahead of ``D`` would be
+       overwritten by ``old | X``.
+     - none
+     - The payload register is loaded through the stage's clock gate, so its
+       next state is the first stage's bit and no load term is needed.
+     - ``equiv`` and ``rtl`` of the ECO's sign-off
+   * - F2
+     - A format ranked ahead of FLOAT16 and not excluded from ``X`` would
+       break the multi-hot cases.
+     - none
+     - FLOAT32 is the only type ahead of FLOAT16 in the payload's choice, and
+       the format is one-hot by register.
+     - ``equiv`` and ``rtl`` of the ECO's sign-off
+   * - F3
+     - The plan gave no source bit indices, and synthesis might have merged
+       the source registers.
+     - minor
+     - Sources are ``rot_bytes[16c+10..14]`` and ``rot_bytes[16c+0..8]``; the
+       ECO script finds each register by name and stops if one is missing.
+     - nan-eco-1
+   * - F4
+     - The edited netlist was not proved before routing.
+     - minor
+     - The ECO script writes the connected netlist before routing. Routing
+       took a second, so the proof runs on the routed netlist.
+     - ``equiv`` of the ECO's sign-off
+   * - F5
+     - No directed vectors for the change.
+     - serious
+     - The patched model writes new FLOAT16 corners, and the patched bench
+       checks signaling and quiet NaNs of both signs with low, high and full
+       payloads in every component and lane, and infinities.
+     - ``test=formats`` of the ECO configuration, mutants
+   * - F6
+     - A converter group's ``TIELO`` drives 24 pins, and ``dont_touch`` keeps
+       repair off it.
+     - minor
+     - Kept. 24 inputs load the tie with about 15 fF against its 46 fF limit.
+     - ``electrical`` of the base's sign-off
+   * - F7
+     - Inserted cells need supply connections.
+     - serious
+     - The placement stage's ``global_connect`` runs after the insertion.
+     - ``grid`` of the base's sign-off, CI placed-design check
+   * - F8
+     - ``dont_touch`` on the tie nets blocks the ECO's reconnection.
+     - serious
+     - The ECO clears it on each tie net before the edit and sets it again
+       after, and clears it for good on each used spare.
+     - nan-eco-1
+   * - F9
+     - A spare flip-flop on a tied clock is untested against the sign-off's
+       timing, crossing and structure checks.
+     - moderate
+     - Its clock is tied low. The sign-off's checks were run on the base with
+       spares before the ECO.
+     - signoff-16
+   * - F10
+     - Groups in the heaviest bins could be legalized far from their point.
+     - minor
+     - Kept, because legalization moved no spare more than 1.0 um.
+     - spares-trial, CI floorplan check (groups within 3 um of their unit)
+   * - F11
+     - A unit query could match nothing.
+     - minor
+     - Names are matched with the database's escaped brackets, a quadrant
+       takes the centre of its own cells, and an empty unit stops the stage.
+     - base-2 placement log
+   * - F12
+     - Spares were counted in the placed layout only.
+     - moderate
+     - ``make check-spares`` counts them on each final layout too.
+     - own checks of both sign-offs
+   * - F13
+     - The mix leaves no margin for AOI22 and no buffer in the converter
+       groups, and the pick order was not defined.
+     - minor
+     - Kept, because the change needs 4 AOI22 a lane of 4. Gates are picked
+       in order, the nearest free spare to the registers each one reads or
+       feeds.
+     - nan-eco-1 spare map
+   * - F14
+     - The power margin is 0.38 mW, and the change adds load to 126
+       register outputs.
+     - moderate
+     - Measured on both layouts.
+     - ``goals`` of both sign-offs (``power_mw``)
+   * - F15
+     - The base is rebuilt, so every mask differs from release 1.1 and the
+       metal-only claim holds against the new base.
+     - serious
+     - The release 1.2 base has its own whole sign-off, and the ECO is judged
+       against it.
+     - signoff-16 and the release run
+   * - F16
+     - The 126 source nets that gain a pin were missing from the touched
+       nets.
+     - serious
+     - Every net whose pins change is touched, 294 in all, and the 26 that
+       lose a pin lose their wires.
+     - nan-eco-1
+   * - F17
+     - Layers could not be held by settings, and listing what the diff
+       shows checks nothing.
+     - moderate
+     - Tried: every touched net destroyed (eco-t1), only nets that lose a pin
+       destroyed (eco-t2) and signals kept to M2 to M4 (eco-t3). M5 to M7
+       changed in each, because the sources are routed up to M7. ``[frozen]``
+       lists the layers that carry only the power grid.
+     - eco-t1 to eco-t3, ``frozen`` of the ECO's sign-off
+   * - F18
+     - New nets could break antenna rules, and diodes are cells.
+     - minor
+     - The kit's LEF has no antenna rules. ``check_antennas`` runs in the ECO.
+     - ``antenna`` of the ECO's sign-off
+   * - F19
+     - Timing was checked at the changed endpoints only.
+     - moderate
+     - The ECO times every mode at SS and FF on extracted wires before and
+       after the change, and the sign-off times it all.
+     - nan-eco-1, ``slack`` of the ECO's sign-off
+   * - F20
+     - Run time and stops of an ECO route were unknown.
+     - moderate
+     - A trial ECO ran before the plan was fixed. Its detailed route took
+       about a second.
+     - eco-t1
+   * - F21
+     - A GDS streamed from another folder can lose its vias, and fill
+       removal breaks the frozen base layers.
+     - serious
+     - The project's own GDS merge reads the kit's LEF by absolute path, and
+       the ECO neither removes nor inserts fill.
+     - ``drc``, ``lvs`` and ``frozen`` of the ECO's sign-off
+   * - F22
+     - The ``[frozen]`` table lacked ports and the clock tree, and the ECO
+       had no targets of its own.
+     - minor
+     - ``keep`` lists base_layers, ports, clock_tree, pins, pin_order and
+       outline, and the ECO's goals bound the cells added, removed, moved and
+       resized to 0.
+     - ``frozen`` and ``goals`` of the ECO's sign-off
+   * - F23
+     - The equivalence tool might not accept netlists with spares.
+     - moderate
+     - Run on the placed netlist with spares in CI and on the ECO's netlist.
+     - CI ``equivalence-placed``, ``make equivalence-eco``
+   * - F24
+     - The reruns after the ECO were not listed.
+     - minor
+     - ``make signoff`` runs both sign-offs and the own checks on both
+       layouts, and ``make views`` writes the hand-off views from the ECO.
+     - the release run
+   * - F25
+     - 309 spare and tie cells serve no function of this release.
+     - minor
+     - They serve later changes in metal only, as the Size section states.
+     - none

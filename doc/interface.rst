@@ -367,10 +367,16 @@ The conversion follows these rules:
   after the leading one, rounded up when the next pattern bit is 1.
 - Integer and normalized types never give −0.0, so a code of 0 gives +0.0. The
   most negative SNORM code gives −1.0, like the code above it.
-- FLOAT16 widening is exact. Subnormals become normal FP32 values, zeros and
-  infinities keep their sign, and a NaN keeps its sign with its 10-bit payload
-  in FP32 mantissa bits 22:13 and zeros below, so a signaling NaN stays
-  signaling.
+- FLOAT16 widening is exact. Subnormals become normal FP32 values, and zeros
+  and infinities keep their sign. A quiet NaN keeps its sign with its 10-bit
+  payload in FP32 mantissa bits 22:13 and zeros below.
+- A signaling NaN (exponent 31, fraction bit 9 clear, fraction nonzero) is
+  quieted, as IEEE 754-2019 requires of a conversion between formats
+  (sections 6.2 and 7.2). It keeps its sign, mantissa bit 22 is set, and
+  fraction bits 8:0 go to mantissa bits 21:13. FLOAT16 0x7C01 gives
+  0x7FC0_2000, and 0xFE01 gives 0xFFC0_2000. Release 1.2 is the first to
+  quiet. Releases 1.0 and 1.1 keep a signaling NaN signaling (0x7C01 gives
+  0x7F80_2000).
 - FLOAT32 and the reserved types pass every bit unchanged, NaN payloads
   included.
 - Components beyond count + 1 read x = 0.0, y = 0.0, z = 0.0 and w = 1.0

@@ -608,7 +608,10 @@ The block has full scan with 16 chains, balanced to within one flip-flop.
 Flip-flops are swapped to scan flip-flops after the floorplan and stitched by
 location after global placement. Once the clock trees are built, each chain is
 reordered within itself so that its links follow the trees' leaf nets; it keeps
-its flip-flops, length, lockup latches and ends. A chain that passes from one
+its flip-flops, length, lockup latches and ends. Neighbours of a chain stitched by
+location hang on different leaves, so a shift path between them sees the
+spread of the leaves' arrivals and the derates of every buffer below their
+common point, and needs hold buffers that the reordered chain does without. A chain that passes from one
 clock to the other gets a lockup latch, and no chain ends on the first stage of
 a synchronizer.
 Clock gates are the kit's ICG cells behind the ``vaf_clock_gate`` wrapper, and
@@ -911,6 +914,12 @@ extracted wires (correlation-1), at endpoints with slack to spare. The
 correlation reads the constraints before the wires, as the ECO stage does;
 the route stage reads them again on its global routes.
 
+The cells that repair may not use are listed with their reasons in
+``flow/dont_use.tcl``. The figures behind the reasons come from
+``flow/dont_use_report.py`` on the kit's Liberty and LEF, and are tabulated in
+``runs/hold_recovery.rst``. Synthesis keeps its own list, so the synthesized
+netlist is that of release 1.0.
+
 
 Size
 ====
@@ -955,6 +964,152 @@ kept, because 51,668 is the count nearest 50,000. ``LANES`` = 1 removes about
 5,700 cells of the back end and one address generator, and it fails the latency
 limit, because the eighth attribute of an 8-attribute vertex would transfer at
 edge 18.
+
+
+Spare cells
+-----------
+
+The layout carries spare cells so that a later change of function can be made
+in metal only. They are placed in the placement stage, after the scan stitch
+and before the first detailed placement, which legalizes them into free sites
+beside their group's point (``flow/spares.tcl``, settings in
+``flow/settings.tcl``). Every spare, tie and tie net is named
+``spare_<group>_...``.
+
+.. list-table:: Spare cell mix (all regular threshold, drives the flow already uses)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cell
+     - Serves
+   * - ``INVx1``
+     - polarity of a signal, a delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - any control function, in two levels
+   * - ``AOI22x1``, ``OAI22x1``
+     - a 2:1 multiplexer or an AND-OR term in one cell
+   * - ``XOR2x1``
+     - parity, compare and sign changes
+   * - ``BUFx2``
+     - a hold or fanout mend
+   * - ``SDFHx1``
+     - a state bit, with its scan pins
+
+The x1p5 and xp sizes stay barred as in the rest of the flow.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 20 35 10 35
+
+   * - Group
+     - Cells
+     - Groups
+     - Placed at
+   * - general
+     - 2 ``INVx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1``, ``BUFx2``, ``SDFHx1``
+     - 9
+     - the centre of the cells of the AHB slave, the register file and the
+       sequencer, and the six heaviest bins of an 8 by 8 grid over the core,
+       weighed by placed cell area
+   * - converter
+     - 9 ``NAND2x1``, 7 ``NOR2x1``, 3 ``INVx1``, ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1``
+     - 8
+     - the centre of the cells in each quadrant of each lane's converter
+
+Each group also has one ``TIEHIx1`` and one ``TIELOx1``, so the layout holds
+275 spares and 34 ties. The script finds the units by the names of their cells
+and the bins by the placed cells, so no coordinate is typed in.
+
+The amount follows from the area goal. Release 1.1 leaves 105.8 um² below the
+8,780 um² goal. At the kit's cell sizes a general group takes 1.43 um² with its
+ties and a converter group 2.08 um², so the 17 groups take 29.5 um². The rest,
+about 76 um², is kept for the clock tree's spread between placements, which
+was 1,116 to 1,130 buffers against 816 in earlier runs (about 30 um² at the
+tree's drives). A converter group holds the gates that the change of one
+component's first-stage payload bit needs when no unnamed net of the base is
+reused: 8 ``NAND2x1``, 6 ``NOR2x1``, 2 ``INVx1`` and an ``AOI22x1``, and a
+lane needs 3 more cells. Reusing the base's exponent and zero-fraction nets
+would need about five.
+
+Every spare input is tied, the ``B`` inputs to the group's ``TIEHI`` and all
+others to its ``TIELO``, so each tie drives at most 24 pins. Outputs are left
+open. The combinational spares, both ties and the tie nets are marked
+``dont_touch``, so that repair neither sizes nor buffers them. The spare
+flip-flops are not, because the clock tree builder stops on a flip-flop that
+it may not touch. Their ``CLK``, ``D``, ``SE`` and ``SI`` pins are tied low,
+so no clock reaches them and the tree builder never takes them as sinks. They
+are inserted after the stitch, so no chain holds them.
+
+The project's own scripts set the prefix aside, each with its reason beside
+it. The chain cover counts spare flip-flops apart and fails if a chain holds
+one. The placed-design check skips the pins of spare flip-flops, whose clock
+is tied. The hold census counts spares as a kind of their own. The restitch's
+removal of unloaded buffers keeps spare buffers. The CI floorplan check counts
+the spares by group and kind against the settings and holds each group near
+its unit (``checks/floorplan.py``).
+
+Sign-off's checks see the spares as ordinary cells. They are outside every
+register's cone, so the equivalence and RTL checks compare nothing of theirs,
+and their constant inputs and open outputs are not unread inputs or undriven
+nets of the design. The scan shift simulation walks the chains, which hold no
+spare. In the four-state runs the tied inputs are known and a spare flip-flop
+stays X behind its constant clock, driving nothing.
+
+Metal-only changes
+------------------
+
+A change of function after release is made on the frozen base layout with the
+spare cells, and changes no cell: none is added, removed, moved or resized.
+The base's RTL, testbench and scripts stay as they were, so ``make final``
+still rebuilds the base. The change itself is a patch in ``eco/`` that make
+applies to a copy of the sources under ``build/patched``, which is also
+synthesized. The ECO script works on the base's final database and writes its
+own DEF, GDS and netlist under ``build/nan_eco``, and its own sign-off
+configuration (``signoff/vaf_eco.toml``) includes the same locked limits, takes
+the patched synthesis as its reference and compares the layout with the
+base's final DEF.
+
+Release 1.2's change quiets a signaling NaN in FLOAT16 widening. Only the
+first-stage payload register of mantissa bit 22 changes its next state, once
+for each component and lane (``g_lane_back[L].u_convert.stage_payload[32c+22]``,
+eight registers). The register is loaded through the stage's clock gate, so its
+next state is the first stage's payload bit. With ``old`` that bit, the new
+next state is ``old | X``, where ``X`` is ``rot_lane_valid & rot_present[c] &
+!rot_format[FLOAT32] & rot_format[FLOAT16]`` with exponent 31 and any of
+fraction bits 8:0 set. FLOAT32 is the only type ahead of FLOAT16 in the
+payload's choice, and where fraction bit 9 is set ``old`` is already 1. Every
+input of ``X`` is a rotator output register, read from its ``QN`` pin.
+
+.. list-table:: Gates of the change, on spares
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Where
+     - Gates
+   * - Each lane
+     - ``NOR2`` of lane valid and FLOAT16, ``NAND2`` with FLOAT32, ``INV``
+       (``q``)
+   * - Each component
+     - three ``NOR2`` and two ``NAND2`` for exponent 31 with ``present`` and
+       ``q`` (``p``), four ``NAND2``, two ``NOR2`` and one ``NAND2`` for
+       fraction bits 7:0, an ``INV`` for bit 8, an ``AOI22`` for ``!(p &
+       fraction nonzero)``, an ``INV`` of ``old`` and a ``NAND2`` for the new
+       next state
+
+Each gate has a point among the registers that it reads, or at the register
+that it feeds. The gates of one cell are paired with the free spares of that
+cell, the closest pair first, which keeps every lane's gates in its own
+converter groups. The register's ``D`` pin moves to the new net, and ``old``
+keeps its driver and feeds the ``INV``. The ECO
+clears ``dont_touch`` on each spare that it uses. Nets that lose a pin (the
+tie nets and ``old``) lose their wires, and the router routes every touched
+net again with an incremental global route and a detailed route. It also
+moves some wires that the change does not touch. Signals can use M1 to M7,
+and the change's sources are routed up to M7, so the masks of M1 to M7 and
+the vias V1 to V6 change. M8, M9, V7 and V8 carry only the power grid and
+stay as they are, and ``[frozen]`` lists them.
 
 
 Verification
