@@ -8,3 +8,15 @@
 proc repair_hold_below_margin {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+
+# Setup repair on the global routes, changing the cells of failing paths alone
+#
+# Without -few_cells, laypnr sizes every cell for slack and area before
+# detailed routing: on release 1.2's first base with spares it resized 5,083
+# cells at a global-route WNS above the margin. The layout scripts call this
+# procedure and stay with OpenROAD's commands, whose repair_timing -setup has
+# no such option.
+proc repair_setup_failing_only {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells
+}
