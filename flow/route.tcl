@@ -41,10 +41,16 @@ set_mode func
 estimate_parasitics -global_routing
 puts [format "route: global route setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair timing on the global routes
+# Repair timing on the global routes, hold first
+# The setup repair also mends the hold misses that it finds, to no margin and
+# with about three buffers an endpoint: on release 1.2's first base with spares
+# it padded 514 fill_data endpoints so, 1,634 buffers in all. Hold repaired to
+# the margin beforehand leaves it none, and a second round mends what the
+# setup repair breaks.
 puts "route: timing repair on global routes"
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_hold $route_hold_margin
+repair_setup_failing_only $setup_margin
 repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
