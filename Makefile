@@ -119,6 +119,10 @@ build/eco/final.png: build/eco/final.odb flow/picture.tcl
 runs/layout.png: build/nan_eco/final.odb flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py build/nan_eco/final.def $@ build/nan_eco/spare_map.tsv
 
+# The ECO's spare map for the run record, committed
+runs/nan_eco_spares.tsv: build/nan_eco/final.odb
+	cp build/nan_eco/spare_map.tsv $@
+
 final: build/gds/vaf.gds build/eco/final.png signoff/bumps.toml
 
 # Metal-only ECO of release 1.2 on the base's spare cells: FLOAT16 NaN quieting
