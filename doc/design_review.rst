@@ -223,7 +223,8 @@ table of ``runs/runs.rst``.
      - serious
      - Spares go in after the stitch under the prefix ``spare_``, and each own
        script sets the prefix aside with its reason.
-     - CI floorplan and placed-design checks on base-2, census-8
+     - CI floorplan and placed-design checks, census-8 and the census of the
+       release run
    * - E2
      - 536 spares with a tie for each input take about 133 um², more than
        the 105.8 um² left below the area goal.
@@ -307,8 +308,8 @@ table of ``runs/runs.rst``.
        timing, crossing and structure checks.
      - moderate
      - Its clock is tied low. The sign-off's checks were run on the base with
-       spares before the ECO.
-     - signoff-16
+       spares before the ECO, and every check but the power goal passed.
+     - signoff-16, the early sign-off in CI
    * - F10
      - Groups in the heaviest bins could be legalized far from their point.
      - minor
@@ -337,8 +338,10 @@ table of ``runs/runs.rst``.
      - The power margin is 0.38 mW, and the change adds load to 126
        register outputs.
      - moderate
-     - Measured on both layouts.
-     - ``goals`` of both sign-offs (``power_mw``)
+     - Measured on both layouts. base-2 failed the goal (28.619 mW), through
+       hold buffers that its route stage's setup repair added, not through
+       the spares (0.0 mW in the power table); final-6 repairs hold first.
+     - signoff-16, ``goals`` of both sign-offs (``power_mw``)
    * - F15
      - The base is rebuilt, so every mask differs from release 1.1 and the
        metal-only claim holds against the new base.
@@ -358,10 +361,11 @@ table of ``runs/runs.rst``.
        shows checks nothing.
      - moderate
      - Tried: every touched net destroyed (eco-t1), only nets that lose a pin
-       destroyed (eco-t2) and signals kept to M2 to M4 (eco-t3). M5 to M7
-       changed in each, because the sources are routed up to M7. ``[frozen]``
+       destroyed (eco-t2), signals kept to M2 to M4 (eco-t3) and no global
+       route capacity on M5 to M7 (eco-t6). M5 to M7 changed in each, because
+       the sources and the new branches are routed up to M7. ``[frozen]``
        lists the layers that carry only the power grid.
-     - eco-t1 to eco-t3, ``frozen`` of the ECO's sign-off
+     - eco-t1 to eco-t6, ``frozen`` of the ECO's sign-off
    * - F18
      - New nets could break antenna rules, and diodes are cells.
      - minor

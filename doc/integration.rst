@@ -117,21 +117,22 @@ Clock insertion
 
 ``clk`` reaches 11,251 flip-flops, one lockup latch and the read and write
 clocks of the nine register files. ``hclk`` reaches 103 flip-flops and one
-lockup latch. The table gives the rising-edge arrival at these pins on the
-final layout of release 1.1 (run final-5), measured by ``make clock-figures``
-(run clock-figures-3, and clock-figures-4 on signoff-14's rebuild of final-5,
-with the same figures) with the extracted wires, one corner at a time. Each
-figure lies midway between the early and late arrival under the 5% OCV
-derate, and counts from the clock edge at the input of the
-``BUFx4_ASAP7_75t_R`` driver that the budgets assume. The port skew is the
-spread of the 1,004 ``clk`` and 79 ``hclk`` port registers, and the offset is
-the farthest that one of them lies from the mean. Balance your clock pins on
-the mean, since the port budgets count from it. Release 1.1 changed no part
-of the clock trees: its placement and trees come out as release 1.0's, and
-the figures differ from release 1.0's by up to 4.5 ps, since the trees'
-cells were legalized and routed among other hold buffers and scan wires.
+lockup latch. The spare flip-flops' clocks are tied low, so no clock reaches
+them. The table gives the rising-edge arrival at these pins on the layout of
+release 1.2 (the ECO's layout nan-eco-3 on the base final-6), measured by
+``make clock-figures LAYOUT_DIR=build/nan_eco`` (run clock-figures-5) with the
+extracted wires, one corner at a time. Each figure lies midway between the
+early and late arrival under the 5% OCV derate, and counts from the clock
+edge at the input of the ``BUFx4_ASAP7_75t_R`` driver that the budgets
+assume. The port skew is the spread of the 1,004 ``clk`` and 79 ``hclk`` port
+registers, and the offset is the farthest that one of them lies from the
+mean. Balance your clock pins on the mean, since the port budgets count from
+it. The ECO kept every clock tree cell and sink (the sign-off's frozen
+check), and release 1.2's base was placed and routed anew, so its trees hold
+818 buffers against release 1.1's 844 and the figures differ from release
+1.1's by up to 11 ps.
 
-.. list-table:: Clock insertion on final-5 (ps), run clock-figures-3
+.. list-table:: Clock insertion on release 1.2's layout (ps), run clock-figures-5
    :header-rows: 1
 
    * - Clock
@@ -143,58 +144,62 @@ cells were legalized and routed among other hold buffers and scan wires.
      - Port offset
    * - ``clk``
      - SS
-     - 319.9
-     - 338.2
-     - 401.5
-     - 30.1
-     - +22.1
+     - 318.8
+     - 336.7
+     - 402.5
+     - 28.7
+     - +18.9
    * - ``clk``
      - TT
-     - 229.1
-     - 243.9
-     - 285.0
-     - 23.6
-     - +16.8
+     - 222.4
+     - 235.2
+     - 279.1
+     - 22.8
+     - +14.7
    * - ``clk``
      - FF
-     - 177.6
-     - 189.5
-     - 218.2
-     - 21.5
-     - +15.4
+     - 168.7
+     - 178.5
+     - 210.4
+     - 20.2
+     - +12.8
    * - ``hclk``
      - SS
-     - 153.5
-     - 154.2
-     - 154.6
-     - 1.1
-     - -0.7
+     - 152.8
+     - 153.4
+     - 153.8
+     - 1.0
+     - -0.6
    * - ``hclk``
      - TT
-     - 107.3
-     - 107.9
-     - 108.2
+     - 106.9
+     - 107.4
+     - 107.7
      - 0.9
      - -0.5
    * - ``hclk``
      - FF
-     - 81.0
-     - 81.5
-     - 81.9
-     - 0.8
-     - -0.4
+     - 80.5
+     - 81.1
+     - 81.4
+     - 0.9
+     - -0.6
 
 The greatest ``clk`` arrival is at a register file's read clock, whose load
 comes from a typical-only view, so that column is an estimate. The flip-flops
-alone end at 360.2 ps at SS, 260.6 ps at TT and 204.9 ps at FF.
+alone end at 363.2 ps at SS, 252.2 ps at TT and 192.2 ps at FF.
 
 The timing models carry this latency in their arcs. Each clock-to-output arc
 runs from the clock port through the tree, and each setup and hold arc is
 taken against the clock at the port, so don't add the block's insertion as a
 clock latency in your constraints. The clock pins carry the least and greatest
 insertion from the port as ``min_clock_tree_path`` and
-``max_clock_tree_path``, for ``clk`` 394.7 ps at SS, 280.8 ps at TT and 215.5
-ps at FF (release 1.1's views).
+``max_clock_tree_path``. At the least input slew the greatest is, for
+``clk``, 362.4 ps at SS, 257.8 ps at TT and 198.1 ps at FF (release 1.2's
+views, run views-5). These lie at the flip-flops' greatest arrival (363.2 ps
+at SS in the table's measure), where release 1.1's (394.7 ps at SS) lay
+between its flip-flops' and its register files' greatest arrival; why the
+model writer's choice moved was not looked into.
 
 
 Power and bumps
@@ -224,7 +229,7 @@ bounding box, with the rail given for the bump nearest that corner.
 The floorplan stage chooses the offset by the rule of *Poyang-VAF
 specification*, section Power grid and bumps, and logs it with the bumps of
 each rail. The values above are those of the frozen outline, logged by the
-floorplan stage of run final-5, as of every run since the outline froze::
+floorplan stage of run final-6, as of every run since the outline froze::
 
     power grid: bump offset 10.0 um, 10.0 um, VDD first at column 0
     power grid: VDD has 6 bumps over the L: (10.0, 10.0), (10.0, 110.0), (60.0, 60.0), (60.0, 160.0), (110.0, 10.0), (160.0, 60.0)
@@ -235,8 +240,8 @@ lists these feed points for the drop analysis.
 
 The block must meet 3% static drop per rail at 1.25 times its peak-workload
 power, measured from its bumps, which is 2.4% at the peak-workload power. The
-sign-off run signoff-14 measured 0.57% on VDD and 0.55% on VSS at 28.1 mW
-(TT, peak workload) on release 1.1's layout. The drop in the package and in the chip's own grid adds
+sign-off run signoff-18 measured 0.56% on VDD and 0.55% on VSS at 28.05 mW
+(TT, peak workload) on release 1.2's layout. The drop in the package and in the chip's own grid adds
 to it and is not part of this figure. The block uses M8 and M9 for its straps
 and every layer below for signals, so no chip wiring may pass over it. The bump
 layer above M9 is left open in the abstract for the chip's bumps.
@@ -245,8 +250,9 @@ layer above M9 is left open in the abstract for the chip's bumps.
 Hand-off views
 ==============
 
-``make final`` builds the layout, and ``make views`` then writes the views below
-from the final routed database and checks them with ``make check-views``. Each
+``make final`` builds the base layout and ``make nan-eco`` the ECO's, and
+``make views`` then writes the views below from the ECO's routed database and
+checks them with ``make check-views``. Each
 timing view is written in a session of its own, with one corner and one mode
 loaded, and from the SPEF that you receive.
 
@@ -258,9 +264,12 @@ loaded, and from the SPEF that you receive.
      - File in ``build/``
      - Built from, and known limits
    * - GDS
-     - ``gds/vaf.gds``
-     - the final DEF merged with the kit's cell layouts. The register files
-       have no layout in the kit and stand as empty cells (black boxes).
+     - ``nan_eco/vaf.gds``
+     - the ECO's final DEF merged with the kit's cell layouts. The register
+       files have no layout in the kit and stand as empty cells (black
+       boxes). Release 1.2's views all come from the ECO's layout
+       (``build/nan_eco``), which holds the base's cells in their places,
+       the spare cells among them.
    * - LEF
      - ``views/vaf.lef``
      - the final DEF, by ``flow/abstract.py``. The outline is the L on the

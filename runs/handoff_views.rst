@@ -179,6 +179,42 @@ from constraints without ``set_driving_cell``, so the fast model's
 clock-to-output is the fast corner's (the check orders FF < TT < SS at every
 output, and fails a slow model renamed as the fast one).
 
+Release 1.2
+-----------
+
+Release 1.2's views come from the ECO's layout, nan-eco-3 (``make views``
+with ``VIEW_LAYOUT`` = ``build/nan_eco``). At 0191fc0, in the release run's
+build, ``make check-views`` failed: the parasitics check asked the timer for
+the net of each unused spare's open output, which has none, and the timer's
+133 warnings ``[WARNING STA-0106] NULL stands for nothing.`` counted as
+warnings on the hand-off constraints::
+
+    views: FAIL, a timer warns on sdc/func.sdc
+
+Commit 8a8363d counts a pin without a net as unloaded, and run views-5,
+``make views`` at 8a8363d on the same build, wrote every view and passed::
+
+    views: PASS, 622 inputs and hresetn with setup and hold arcs, and 368 outputs with clock-to-output ordered FF < TT < SS
+    abstract check: PASS, build/views/vaf.lef follows the L
+    abstract read: PASS
+    views: PASS, the hand-off constraints give the project's figures in the layout timer within 0.5 ps, and read into the plain timer at every corner
+
+.. table:: Worst slack in ps, views-5 on nan-eco-3
+
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+   Mode        Corner  Setup, project   Setup, hand-off  Setup, plain     Hold, project   Hold, hand-off  Hold, plain
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+   func        SS      30.76            30.76            31.05            22.88           22.88           23.01
+   func        FF      216.20           216.09           216.10           4.97            4.97            4.92
+   mbist       SS      30.76            30.76            31.05            22.88           22.88           23.01
+   mbist       FF      216.20           216.09           216.10           4.97            4.97            4.92
+   scan_shift  SS      691.24           691.24           691.26           22.88           22.88           26.26
+   scan_shift  FF      826.67           826.67           826.67           4.97            4.97            8.54
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+
+The sign-off gives +38.7 ps of setup and +4.3 ps of hold at FF on this layout
+(signoff-18).
+
 Not checked
 -----------
 

@@ -414,3 +414,14 @@ Not done
   layout was not built to test them.
 - The spread of the tree between placements (816 against 1,116 to 1,130
   buffers) was seen and not explained.
+
+Census bound seen to fail
+-------------------------
+
+Run census-7 ran ``make hold-census MAX_HOLD_BUFFERS=1000`` on final-5 in
+signoff-14's build, at commit a686cbb, to see the census's bound fail once.
+It counted the layout as before and stopped with exit 2::
+
+    hold census: eco inserts 13 hold buffers, as the layout shows
+    hold census: flow 4.40 ps at func_fast, sign-off 4.67 ps, -0.27 ps apart
+    hold census: FAIL: the final layout holds 1126 hold buffers, over the release's 1000

@@ -2,6 +2,107 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 is commit 0191fc0, with the hand-off views' parasitics check as
+mended in 8a8363d. Its base final-6 is release 1.1's flow with the spare
+cells (``spares.rst``), and its layout nan-eco-3 is the FLOAT16 NaN ECO on
+them (``nan_eco.rst``). The release run checked it from a clean clone of
+0191fc0, with an empty ``build/`` and the lock folder beside it, by ``make
+signoff SIGNOFF_ARGS=--record``, which rebuilt the base and the ECO, ran the
+base's whole sign-off (signoff-17) and its own checks, the cone (cone-2), the
+ECO's whole sign-off (signoff-18) and its own checks, and the ECO's
+equivalence. It took 132.4 minutes (11:24:38 to 13:37:03 by the machine's clock):
+about 12 minutes for the layouts from synthesis to both GDS files, 57 minutes
+for signoff-17, and 58 minutes for signoff-18. Its final DEFs, netlists and
+spare map equal those of the working build byte for byte.
+
+``make views`` on that build first failed ``make check-views``: the
+parasitics check of the views asked the timer for the net of each of the 133
+unused spares' open outputs, which have none, and the timer's 133 warnings
+counted as warnings on the hand-off constraints. Commit 8a8363d counts such
+pins as unloaded, and ``make views`` at 8a8363d on the same build (views-5)
+wrote every view from the ECO's layout and passed. 8a8363d changes only that
+script and documents, none of them read by the sign-off or the layout.
+
+Verdicts
+--------
+
+The base, signoff-17::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        54 of 54 items passed, 528 s
+    PASS  power        4 of 4 items passed, 1339 s
+    PASS  clocks       24 of 24 items passed, 3415 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vaf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    hold census: 1233 hold buffers, within the release's 2500
+    own checks: every check passed
+
+Its goals::
+
+    bench_attributes_per_cycle: 2 (at least 2)
+    bench_max_resident_latency_cycles: 14 (at most 15)
+    die_area_um2: 30328 (at most 30328)
+    cell_area_um2: 8681.8 (at most 8780)
+    power_mw: 28.034 (at most 28.5)
+
+The ECO, signoff-18::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       10 of 10 items passed, 387 s
+    PASS  equiv        6 of 6 items passed, 434 s
+    PASS  rtl          6 of 6 items passed, 723 s
+    PASS  gatesim      24 of 24 items passed, 1316 s
+    PASS  power        4 of 4 items passed, 1356 s
+    PASS  clocks       24 of 24 items passed, 3455 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vaf_eco: 30 passed; not applicable: antenna, levels, faults, record
+    hold census: 1233 hold buffers, within the release's 2500
+    own checks: every check passed
+    equivalence: PASS: build/nan_eco/final.v is equivalent to the RTL (29 s)
+
+Its lock check compared the same locked limits, bench and vectors at the
+project's root. Its goals quote the base's and the ECO's own::
+
+    cell_area_um2: 8681.8 (at most 8780)
+    power_mw: 28.048 (at most 28.5)
+    cells_added: 0 (at most 0)
+    cells_removed: 0 (at most 0)
+    cells_resized: 0 (at most 0)
+    cells_moved: 0 (at most 0)
+    nets_rerouted: 300 (at most 325)
+
+and its frozen check held the base layers, ports, clock tree, pins, pin
+order, outline and the layers M8, M9, V7 and V8 with 0 changes each. The
+cone, cone-2, gave the same eight registers as cone-1::
+
+    cone: PASS, exactly the 8 payload registers of mantissa bit 22 differ
+    cone: a register that differs outside the change fails, as it must
+
+The run recorded ``runs/signoff.csv`` for both names, so neither record check
+had anything to compare (N/A). The committed file is that run's.
+
+The own checks of the base gave 3.55% SLVT of 54,167 cells, 0.56% (3.89 mV)
+and 0.55% (3.83 mV) of drop, all 16 chains shifted, the fabric reset's
+release at +10.3 ps of hold at FF and +1,148.7 ps of setup at SS, the
+census's 1,233 hold buffers (census-9) and the 275 spares in their groups.
+On the ECO's layout, netlist and patched RTL the own checks gave the same
+SLVT share, 0.56% (3.89 mV) and 0.55% (3.84 mV) of drop, all 16 chains
+shifted through the ECO's netlist, the four-state runs of the patched RTL and
+the ECO's netlist passing, the same reset release margins, the census's 1,233
+hold buffers (census-10) and the 275 spares in their groups. The drop map in
+``runs/`` (``ir_VDD.png``, ``ir_VSS.png``, ``ir_worst.csv``) is the ECO's.
+
+Continuous integration
+----------------------
+
+@CI@
+
+
 Release 1.1
 ===========
 

@@ -399,3 +399,201 @@ without taps, fill and decap.
      -
      - 8,674
      - ``integration.rst`` (doc)
+   * - census-7
+     - ``make hold-census MAX_HOLD_BUFFERS=1000`` on final-5, seen to fail at 1,126 buffers
+     -
+     -
+     - +4.4
+     -
+     -
+     - 8,674
+     - ``hold_recovery.rst``
+   * - base-1
+     - ECO and GDS with 275 spares, the spare flip-flops' clocks left unconnected; the ECO trials' base
+     - +28.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     -
+     - ``spares.rst``
+   * - eco-t1
+     - ECO trial on base-1: every touched net's wires destroyed
+     - +28.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     -
+     - ``nan_eco.rst``
+   * - eco-t2
+     - ECO trial on base-1: only nets that lose a pin lose their wires
+     - +28.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     -
+     - ``nan_eco.rst``
+   * - eco-t3
+     - ECO trial on base-1: signals kept to M2 to M4
+     - +22.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     -
+     - ``nan_eco.rst``
+   * - base-2
+     - ECO and GDS with every spare input tied
+     - +26.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 8,773
+     - ``spares.rst``
+   * - signoff-16
+     - whole sign-off of base-2: every check passed but the power goal (28.619 mW)
+     - +39.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,773
+     - ``spares.rst``
+   * - census-8
+     - hold census of base-2 with signoff-16's power table: 1,968 hold buffers
+     -
+     -
+     - +4.3
+     -
+     -
+     - 8,773
+     - ``spares.rst``
+   * - nan-eco-1
+     - FLOAT16 NaN ECO on base-2, spares taken gate by gate
+     - +26.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     -
+     - ``nan_eco.rst``
+   * - cone-1
+     - the change's cone on base-2: eight registers differ
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``nan_eco.rst``
+   * - eco-t6
+     - ECO trial on base-2: no global-route capacity on M5 to M7
+     - +26.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     -
+     - ``nan_eco.rst``
+   * - nan-eco-2
+     - FLOAT16 NaN ECO on base-2, spares paired closest first
+     - +26.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     -
+     - ``nan_eco.rst``
+   * - base-3
+     - route stage's setup repair on failing paths alone, not kept
+     - +31.8
+     - 0
+     - +4.2
+     - 0
+     - 0
+     -
+     - ``spares.rst``
+   * - final-6
+     - release 1.2's base: hold repaired before setup on the global routes
+     - +30.8
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 8,682
+     - ``spares.rst``
+   * - nan-eco-3
+     - FLOAT16 NaN ECO on final-6, release 1.2's layout
+     - +30.8
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,682
+     - ``nan_eco.rst``
+   * - clock-figures-5
+     - clock insertion of nan-eco-3 at SS, TT and FF
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``integration.rst`` (doc)
+   * - signoff-17
+     - release 1.2's base: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of 0191fc0, rebuilt final-6
+     - +38.7
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 8,682
+     - ``release.rst``
+   * - census-9
+     - hold census of final-6 in signoff-17's own checks
+     -
+     -
+     - +4.5
+     -
+     -
+     - 8,682
+     - ``release.rst``
+   * - cone-2
+     - the change's cone on final-6 in the release run
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``nan_eco.rst``
+   * - signoff-18
+     - release 1.2's ECO in the same run, rebuilt nan-eco-3: SIGNOFF PASS with ``frozen``
+     - +38.7
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 8,682
+     - ``release.rst``
+   * - census-10
+     - hold census of nan-eco-3 in signoff-18's own checks
+     -
+     -
+     - +4.6
+     -
+     -
+     - 8,682
+     - ``release.rst``
+   * - views-5
+     - hand-off views of nan-eco-3 at 8a8363d on the release run's build (at 0191fc0 ``make check-views`` failed on the spares' open outputs)
+     - +30.8
+     - 0
+     - +5.0
+     -
+     -
+     - 8,682
+     - ``handoff_views.rst``

@@ -3,16 +3,33 @@ vaf,bench_attributes_per_cycle,2
 vaf,bench_peak_end_ns,11705
 vaf,bench_peak_start_ns,5269.1
 vaf,bench_resident_latency_cycles,14
-vaf,cell_area_um2,8674.2
+vaf,cell_area_um2,8681.84
 vaf,core_area_um2,30234.2
 vaf,die_area_um2,30328.2
 vaf,excepted_endpoints,592
 vaf,exceptions,16
-vaf,hold_slack_ns,0.004672
+vaf,hold_slack_ns,0.004123
 vaf,max_delays_ns,0.943
 vaf,period_ns,0.943
-vaf,power_mw,28.1169
-vaf,setup_slack_ns,0.038079
+vaf,power_mw,28.0337
+vaf,setup_slack_ns,0.038664
 vaf,synth_cells,46729
 vaf,timed_endpoints,71846
-vaf,wire_length_um,480242
+vaf,wire_length_um,480791
+vaf_eco,bench_attributes_per_cycle,2
+vaf_eco,bench_peak_end_ns,11705
+vaf_eco,bench_peak_start_ns,5269.1
+vaf_eco,bench_resident_latency_cycles,14
+vaf_eco,cell_area_um2,8681.84
+vaf_eco,core_area_um2,30234.2
+vaf_eco,die_area_um2,30328.2
+vaf_eco,excepted_endpoints,592
+vaf_eco,exceptions,16
+vaf_eco,hold_slack_ns,0.004275
+vaf_eco,max_delays_ns,0.943
+vaf_eco,period_ns,0.943
+vaf_eco,power_mw,28.0476
+vaf_eco,setup_slack_ns,0.038664
+vaf_eco,synth_cells,46877
+vaf_eco,timed_endpoints,71846
+vaf_eco,wire_length_um,482219

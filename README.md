@@ -8,56 +8,60 @@ in index order as FP32 vectors on the shader input port. The block is flat,
 built in the ASAP7 kit at 943 ps (1.06 GHz) with two unpack lanes
 (`LANES` = 2), on an L-shaped outline whose notch holds the index-fetch block.
 
-![Floorplan of the final layout, run final-5](runs/layout.png)
+![Floorplan of release 1.2's layout, run nan-eco-3 on final-6, with the spare cells and the ones that the ECO used](runs/layout.png)
 
-**Release 1.1.** Release 1.1 is commit 4a177c6, signed off on the layout of
-run final-5, which `make final` builds from it. It keeps release 1.0's design,
-outline, floorplan, pins, power grid, RTL and testbench, and repairs hold once,
-on the global routes and in the ECO, to margins measured against the
-sign-off, with the kit's hold buffers and with scan chains restitched along the
-clock tree's leaves (`runs/hold_recovery.rst`). Run signoff-14, `make signoff
-SIGNOFF_ARGS=--record` and `make views` from a clean clone of 4a177c6, gave
-SIGNOFF PASS with the lock (limits and bench) compared, passed every own
-check, the hold census among them, and `make check-views`, and recorded
-`runs/signoff.csv` (`runs/release.rst`). The release run signoff-15
-(`--release`, on signoff-14's build) passed too, with release bars and the
-record compared. Later commits add only records, documents and the
-`make hold-path` report. The figures below come from signoff-14 unless the
-last column names another run. Known weaknesses that no check fails are
-listed under [Notes](#notes).
+**Release 1.2.** Release 1.2 is commit 0191fc0. Its function is the base's
+RTL with the patch in `eco/`: FLOAT16 widening quiets a signaling NaN, with
+its payload kept (`doc/interface.rst`). The base layout final-6 is release
+1.1's flow with 275 spare cells in 17 groups (`runs/spares.rst`), and the
+route stage now repairs hold on the global routes before setup. The change is
+a metal-only ECO on those spares (`make nan-eco`, layout nan-eco-3): 142 gates
+on spares, no cell added, removed, moved or resized, and the masks of M8, M9,
+V7 and V8 unchanged (`runs/nan_eco.rst`). `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of 0191fc0 gave SIGNOFF PASS for
+the base (signoff-17) and for the ECO (signoff-18, with `frozen` passed),
+both with the lock compared, passed the own checks on both layouts and the
+ECO's equivalence with the patched RTL, and `make views` wrote the hand-off
+views from the ECO's layout and passed `make check-views` (views-5). The
+figures below come from those runs (`runs/release.rst`). Known weaknesses that
+no check fails are listed under [Notes](#notes).
 
-**Release 1.0** is commit 3a863a4 (layout final-4), and `make final` at that
-commit rebuilds it.
+**Release 1.1** is commit 4a177c6 (layout final-5), and **release 1.0** is
+commit 3a863a4 (layout final-4). `make final` at either commit rebuilds its
+layout.
 
-| Target (specification, or release 1.1's own goal) | Measured | Release 1.0 | Run |
-|---|---|---|---|
-| Hold buffers on the final layout at most 2,500 (release 1.1) | 1,126 | 5,977 | `make hold-census` in the own checks after signoff-14 (census-6) |
-| Cell area at most 8,780 um², goal `cell_area_um2` (release 1.1) | 8,674.2 um² (goals: `8674.2 (at most 8780)`) | 9,054.9 um² | signoff-14, goals |
-| Peak-workload power at most 28.5 mW, goal `power_mw` (release 1.1) | 28.12 mW at TT (goals: `28.117 (at most 28.5)`) | 28.94 mW | signoff-14, goals and power |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, every mode | +38.1 ps in func and mbist, +697 ps in scan_shift, TNS 0 | +38.0 ps | signoff-14, slack |
-| Hold at SS and FF, every mode | +23.1 ps at SS, +4.7 ps at FF | +38.3, +12.5 ps | signoff-14, slack |
-| Port registers near the mean clock arrival | within 20.4 ps on `clk` (limit 47.2 ps), 0.5 ps on `hclk` | 20.2 ps | signoff-14, clocks |
-| SLVT at most 35% of cells | 6.79% of 53,638 final cells | 6.95% | `make check-slvt` after signoff-14 |
-| Port budgets: fill 520 ps, index 330 ps, request 380 ps, shader 470 ps, AHB 1.1 ns on `hclk` | set from the mean clock arrival in every mode | the same | signoff-14, sdc |
-| Static drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | 0.57% on VDD, 0.55% on VSS at peak-workload power (28.1 mW at TT) | 0.58%, 0.56% | signoff-14, ir and power |
-| Two attributes per cycle without bank conflicts (goal `bench_attributes_per_cycle`) | 2.000 | 2.000 | signoff-14, goals and bench `test=workload` |
-| Resident-line latency at most 15 cycles (goal `bench_max_resident_latency_cycles`) | 14 | 14 | signoff-14, goals and bench `test=latency` |
-| Outline fixed at RTL freeze, bounding box at most 30,328.3 um² (goal `die_area_um2`) | 30,328 um² (174.15 um box, 100.44 um notch, 20,240 um² L) | the same | signoff-14, goals |
-| Starting utilization 52% of the L | 51.9% | the same | place-1 |
-| About 50,000 placed cells | 51,657 placed, 46,729 synthesized, 53,638 final | 58,531 final | final-5 |
-| MBIST passes in simulation of the final netlist | passes on the synthesized and final netlists, and flags a stuck bit in all nine macros | the same | signoff-14, gatesim |
-| Balanced scan chains | 16 chains of 709 or 710 flip-flops, restitched along the tree's leaves, each shifted in simulation | the same lengths | `make check-scan-shift` after signoff-14 |
-| Coverage of lines and branches at least 90% | 100% and 100% | the same | signoff-14, coverage |
+| Target (specification, or the project's goal) | Release 1.2 ECO (nan-eco-3) | Release 1.2 base (final-6) | Release 1.1 (final-5) | Run |
+|---|---|---|---|---|
+| Sign-off with the lock | SIGNOFF PASS, `frozen` passed | SIGNOFF PASS | SIGNOFF PASS | signoff-18, signoff-17, signoff-14 |
+| FLOAT16 signaling NaN | quieted, payload kept | kept signaling | kept signaling | bench `test=formats` of each configuration |
+| Spare cells, within the area goal | the same 275, 142 used | 275 and 34 ties in 17 groups, 29.5 um² | none | `make check-spares`, `runs/nan_eco_spares.tsv` |
+| Cells added, removed, moved, resized by the ECO | 0, 0, 0, 0 (300 nets routed again, at most 325) | | | signoff-18, frozen and goals |
+| Cell area at most 8,780 um², goal `cell_area_um2` | 8,681.8 um² | 8,681.8 um² | 8,674.2 um² | goals |
+| Peak-workload power at most 28.5 mW, goal `power_mw` | 28.05 mW at TT | 28.03 mW at TT | 28.12 mW | goals and power |
+| Hold buffers on the final layout at most 2,500 | 1,233, the base's | 1,233 | 1,126 | `make hold-census` in the own checks |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, every mode | +38.7 ps in func and mbist, +697 ps in scan_shift | +38.7 ps in func and mbist, +697 ps in scan_shift | +38.1 ps | slack |
+| Hold at SS and FF, every mode | +22.4 ps at SS, +4.3 ps at FF | +22.1 ps at SS, +4.1 ps at FF | +23.1, +4.7 ps | slack |
+| Port registers near the mean clock arrival (limit 47.2 ps on `clk`) | within 18.0 ps on `clk`, 0.5 ps on `hclk` | within 18.2 ps on `clk`, 0.5 ps on `hclk` | 20.4 ps | clocks |
+| SLVT at most 35% of cells | 3.55% of 54,167 final cells | 3.55% of 54,167 final cells | 6.79% | `make check-slvt` |
+| Static drop at most 2.4% per rail at peak power | 0.56% on VDD, 0.55% on VSS | 0.56% on VDD, 0.55% on VSS | 0.57%, 0.55% | ir and power |
+| Two attributes per cycle (goal `bench_attributes_per_cycle`) | 2.000 | 2.000 | 2.000 | goals, bench `test=workload` |
+| Resident-line latency at most 15 cycles (goal `bench_max_resident_latency_cycles`) | 14 | 14 | 14 | goals, bench `test=latency` |
+| Outline fixed at RTL freeze, bounding box at most 30,328.3 um² (goal `die_area_um2`) | 30,328 um² | 30,328 um² | the same | goals |
+| Port budgets: fill 520 ps, index 330 ps, request 380 ps, shader 470 ps, AHB 1.1 ns on `hclk` | set from the mean clock arrival in every mode | the same | the same | sdc |
+| MBIST passes in simulation of the final netlist | passes, and flags a stuck bit in all nine macros | the same | the same | gatesim |
+| Balanced scan chains | 16 chains of 709 or 710 flip-flops, each shifted in simulation | the same | the same | `make check-scan-shift` |
+| Coverage of lines and branches at least 90%, mutants | 100% and 100% of the patched RTL, mutants 29 of 30 and 19 of 20 | 100% and 100%, mutants 29 of 30 and 19 of 20 | the same | coverage, mutants |
 
 ## Hand-off
 
-`make final` builds the layout and `make views` writes the views into
+`make final` builds the base layout, `make nan-eco` changes it by the ECO,
+and `make views` writes release 1.2's views from the ECO's layout into
 `build/`, then checks them (`make check-views`). `doc/integration.rst` lists
 each view with what it is built from and its known limits.
 
 | View | File |
 |---|---|
-| GDS | `build/gds/vaf.gds` |
+| GDS | `build/nan_eco/vaf.gds` (the base's is `build/gds/vaf.gds`) |
 | LEF abstract of the L, and the technology LEF with its `OVERLAP` layer | `build/views/vaf.lef`, `build/views/tech_overlap.lef` |
 | Liberty, functional mode at SS, TT and FF | `build/views/vaf_SS.lib`, `vaf_TT.lib`, `vaf_FF.lib` |
 | Liberty, scan shift at SS and FF | `build/views/vaf_scan_shift_SS.lib`, `vaf_scan_shift_FF.lib` |
@@ -77,16 +81,21 @@ inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, the formal proofs, the bench with coverage and mutants through the sign-off, the flow through placement, the placed-design checks in every mode, equivalence of the placed netlist, the early sign-off and the floorplan check |
+| `make ci` | the test command of CI: model tests, the formal proofs, the bench with coverage and mutants through the sign-off for the base and for the patched copy side by side, the flow through placement, the placed-design checks in every mode, equivalence of the placed netlist, the early sign-off and the floorplan and spare check |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with the grid and scan swap, placement with scan stitching |
-| `make final` | clock trees, routing, ECO, GDS and the layout picture |
+| `make final` | clock trees, routing, the timing ECO, GDS and the layout picture of the base |
+| `make patched`, `make patched-synth` | the copy of the sources with the patch in `eco/` applied, under `build/patched`, and its synthesis |
+| `make nan-eco` | the metal-only ECO of release 1.2 on the base's spare cells, with its DEF, netlist, GDS and spare map under `build/nan_eco` |
+| `make eco-cone` | the change's cone: the base's netlist against the patched synthesis in the sign-off's equivalence check, which must differ at the eight payload registers of mantissa bit 22 alone |
+| `make equivalence-eco` | equivalence of the ECO's routed netlist with the patched RTL |
+| `make check-spares` | the spares of a final layout counted by group and kind and held near their units |
 | `make views` | the hand-off views, then `make check-views`, which holds the abstract and GDS to the L, matches the models' pins to the abstract, requires their arcs in the order FF < TT < SS, and times each mode's SDC in the layout timer and in OpenSTA |
 | `make clock-figures`, `make hold-census` | clock insertion at the registers by corner, and the hold buffers by stage, kind and endpoint, held to release 1.1's 2,500 |
 | `make hold-correlation` | each stage's hold figures on the final layout against a sign-off run's, and the margins they give |
 | `make hold-path` | one endpoint's hold path on the final layout under global routes and extracted wires, clock paths expanded (`HOLD_PATH_ENDPOINT`, `HOLD_PATH_CORNER`) |
 | `make check-formal` | the open-vertex, request-row and stride-edge proofs, each with a case that must fail |
-| `make own-checks` | scan shift, four-state simulation of the RTL and the final netlist, reset release timing, drop map, SLVT share and the hold census |
-| `make signoff` | the whole sign-off run on the final layout, then the own checks on its results (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make own-checks` | scan shift, four-state simulation of the RTL and the final netlist, reset release timing, drop map, SLVT share, the hold census and the spare count (`LAYOUT_DIR`, `CHECKS_DIR` and `FOUR_STATE_RTL` point them at another layout) |
+| `make signoff` | the whole sign-off of the base (`signoff/vaf.toml`) and its own checks, the cone, the whole sign-off of the ECO (`signoff/vaf_eco.toml`) and the own checks on its layout, netlist and patched RTL, and the ECO's equivalence (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for both) |
 | `make model` | the Murphi models (outside CI) |
 
 ## Documents
@@ -107,9 +116,25 @@ finding or a failing test.
 
 ## Notes
 
-Nothing is pending in the sign-off. These limits of the evidence remain:
+Nothing is pending in either sign-off. These limits of the evidence remain:
 
-- **Mutants.** Two of 50 drawn mutants survive the sign-off's draw. Neither
+- **ECO masks.** The ECO keeps every cell and the masks of M8, M9, V7 and V8,
+  which carry only the power grid. The change's sources, the rotator's
+  output registers, are routed up to M7, and the router took the new nets and
+  branches up to M7 in each of four trials, so the masks of M1 to M7 and V1 to
+  V6 change (about 300 nets). Routing the changed nets alone in a session
+  with every other net held, and splicing them back, was not tried.
+- **ECO cone.** The equivalence tool of `tools/` ends undecided on the base's
+  netlist against the patched RTL and can't name the changed registers, so
+  `make eco-cone` takes the sign-off's equivalence check for the cone, whose
+  list of unproved points must hold the eight registers alone. The tool
+  proves the ECO's routed netlist equal to the patched RTL.
+- **Spares.** The 275 spares were placed by the plan and none of the general
+  groups or spare flip-flops has been used. The spare flip-flops stay X in
+  simulation behind their tied clocks. Timing of a path through a spare
+  beyond this ECO's was not looked at.
+- **Mutants.** Two of 50 drawn mutants survive the sign-off's draw, on the
+  base and on the patched RTL alike. Neither
   changes a port while `scan_en` and `scan_mode` are low. The first clocks
   descriptor 0's stride staging register on the falling edge. `make
   check-stride-edge` builds that copy of the register file and proves every
@@ -152,8 +177,13 @@ Nothing is pending in the sign-off. These limits of the evidence remain:
   what the same timer gives with the register chosen with the wires. The
   route stage now reads its constraints again on its global routes. The
   sign-off chooses with the wires and is the judge.
-- **Hold repair.** Release 1.1 holds 1,126 hold buffers, about 800 of them on
-  the fill stage's D pins behind `fill_data`. At the sign-off those pins keep
+- **Hold repair.** Release 1.2's base holds 1,233 hold buffers (release 1.1:
+  1,126), most of them on the fill stage's D pins behind `fill_data`. On the
+  first base with spares the route stage's setup repair mended 514 of these
+  endpoints itself with 1,634 buffers, which put the power over its goal
+  (28.619 mW, signoff-16), so the route stage now repairs hold first
+  (`runs/spares.rst`). In release 1.1 about 800 of the buffers sat on these
+  pins. At the sign-off those pins keep
   11 to 53 ps of hold at FF (median 29 ps) where the route stage repaired to
   7 ps, so the route stage sees these port paths well below the sign-off.
   The cause (run hold-path-1): the global routes overestimate the clock
@@ -172,8 +202,9 @@ Nothing is pending in the sign-off. These limits of the evidence remain:
   hold-D, whose clock tree came out 300 buffers larger), and the 36 weak
   sizes without an x1 twin, which stay barred as synthesis bars them. Runs
   whose placement differed from release 1.0's built trees of 1,116 to 1,130
-  buffers against 816, and the cause was not found.
+  buffers against 816, and the cause was not found. Release 1.2's base, whose
+  spares moved cells by up to 1 um, built 790.
 - **Run time.** A whole sign-off run takes 40 minutes to an hour (41 minutes
-  in signoff-11, 50 in signoff-14), most of it in the port audit of the
-  `clocks` check.
+  in signoff-11, 50 in signoff-14, 57 in signoff-17), most of it in the port
+  audit of the `clocks` check, and `make signoff` runs two.
 - **`LANES` = 3** is not built. Elaboration stops for any value above 2.
