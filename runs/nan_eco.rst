@@ -214,6 +214,22 @@ sequencer's invalidation, and neither changes a port with ``scan_en`` and
 ``scan_mode`` low, which ``make check-stride-edge`` and ``make
 check-open-vertex`` prove.
 
+Sign-off
+--------
+
+The ECO's whole sign-off, signoff-18 in the release run (``release.rst``),
+passed with the lock compared and ``frozen`` among its passed checks::
+
+    PASS  frozen       10 of 10 items passed, 387 s
+    PASS  equiv        6 of 6 items passed, 434 s
+    PASS  rtl          6 of 6 items passed, 723 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS vaf_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Its frozen check gives 0 cells added, removed, resized or moved and 300 nets
+routed again, and holds the base layers, ports, clock tree, pins, pin order,
+outline and the layers M8, M9, V7 and V8 with 0 changes each.
+
 Not checked
 -----------
 

@@ -5,8 +5,9 @@ Releases
 Release 1.2
 ===========
 
-Release 1.2 is commit 0191fc0, with the hand-off views' parasitics check as
-mended in 8a8363d. Its base final-6 is release 1.1's flow with the spare
+Release 1.2 is commit 8a8363d. It differs from 0191fc0, on which the
+sign-off ran, in the hand-off views' parasitics check, which only ``make
+views`` reads, and in ``tools/README.rst``. Its base final-6 is release 1.1's flow with the spare
 cells (``spares.rst``), and its layout nan-eco-3 is the FLOAT16 NaN ECO on
 them (``nan_eco.rst``). The release run checked it from a clean clone of
 0191fc0, with an empty ``build/`` and the lock folder beside it, by ``make
@@ -100,7 +101,13 @@ hold buffers (census-10) and the 275 spares in their groups. The drop map in
 Continuous integration
 ----------------------
 
-@CI@
+``.ci/run`` from a clean clone of 8a8363d, with an empty home and the lock
+folder beside it, installed its packages, ran ``make ci`` and passed in 17.6
+minutes (13:38:35 to 13:56:11, ``ci: every step passed``), against release
+1.1's 12.1 minutes. The ECO configuration's lock, design, bench, coverage and
+mutants run beside the base's (``make ci-benches``), so the two together took
+about 6 minutes of the 17.6. An earlier run from 3b7b025, made while the
+machine ran a whole sign-off, took 25.2 minutes.
 
 
 Release 1.1

@@ -8,6 +8,39 @@ stage's hold repair moved ahead of its setup repair. The mix, amount and
 places are derived in the specification's Size section. The RTL, testbench,
 constraints and outline are release 1.1's.
 
+Mix, amount and places
+----------------------
+
+.. list-table:: Spare groups of final-6 (``flow/settings.tcl``)
+   :header-rows: 1
+   :widths: 18 44 10 28
+
+   * - Group
+     - Cells
+     - Groups
+     - Placed at
+   * - general
+     - 2 ``INVx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1``, ``BUFx2``, ``SDFHx1``, and a ``TIEHIx1`` and ``TIELOx1``
+     - 9
+     - AHB slave, register file, sequencer, and the six heaviest of 8 by 8
+       bins
+   * - converter
+     - 9 ``NAND2x1``, 7 ``NOR2x1``, 3 ``INVx1``, ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1``, and a tie pair
+     - 8
+     - each quadrant of each lane's converter
+
+That is 275 spares and 34 ties, 29.54 um² at the kit's cell sizes, of the
+105.8 um² that release 1.1 left below the 8,780 um² goal. The placement log
+of final-6 gives the groups' points, all found by query::
+
+    spares: group ahb            general    13 cells at (72.2, 149.0) um
+    spares: group regfile        general    13 cells at (46.3, 141.0) um
+    spares: group convert0_0     converter  24 cells at (15.8, 52.1) um
+    spares: group density_1      general    13 cells at (119.3, 54.1) um
+    spares: 275 spare cells in 17 groups
+
 Runs
 ----
 

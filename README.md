@@ -10,7 +10,7 @@ built in the ASAP7 kit at 943 ps (1.06 GHz) with two unpack lanes
 
 ![Floorplan of release 1.2's layout, run nan-eco-3 on final-6, with the spare cells and the ones that the ECO used](runs/layout.png)
 
-**Release 1.2.** Release 1.2 is commit 0191fc0. Its function is the base's
+**Release 1.2.** Release 1.2 is commit 8a8363d. Its function is the base's
 RTL with the patch in `eco/`: FLOAT16 widening quiets a signaling NaN, with
 its payload kept (`doc/interface.rst`). The base layout final-6 is release
 1.1's flow with 275 spare cells in 17 groups (`runs/spares.rst`), and the
@@ -20,10 +20,15 @@ on spares, no cell added, removed, moved or resized, and the masks of M8, M9,
 V7 and V8 unchanged (`runs/nan_eco.rst`). `make signoff
 SIGNOFF_ARGS=--record` from a clean clone of 0191fc0 gave SIGNOFF PASS for
 the base (signoff-17) and for the ECO (signoff-18, with `frozen` passed),
-both with the lock compared, passed the own checks on both layouts and the
-ECO's equivalence with the patched RTL, and `make views` wrote the hand-off
-views from the ECO's layout and passed `make check-views` (views-5). The
-figures below come from those runs (`runs/release.rst`). Known weaknesses that
+both with the lock compared, and passed the own checks on both layouts and
+the ECO's equivalence with the patched RTL. There `make check-views` failed
+on the unused spares' open outputs. 8a8363d mends the views' parasitics
+check, and differs from 0191fc0 in nothing else that a build or the sign-off
+reads, and `make views` at 8a8363d on the same build wrote the hand-off views
+from the ECO's layout and passed `make check-views` (views-5). The figures
+below come from those runs (`runs/release.rst`). CI (`.ci/run`) passed from
+a clean clone of 8a8363d in 17.6 minutes. Later commits add only records and
+documents. Known weaknesses that
 no check fails are listed under [Notes](#notes).
 
 **Release 1.1** is commit 4a177c6 (layout final-5), and **release 1.0** is
@@ -148,8 +153,8 @@ Nothing is pending in either sign-off. These limits of the evidence remain:
   that an address phase in the first cycle after the fabric reset is kept. The
   sign-off lists this crossing with its reason and doesn't verify it. `make
   check-reset-release` times the release at those flip-flops as an AHB input
-  (0 to 1.1 ns after the mean `hclk` arrival): the least margin is +10.2 ps of
-  hold at FF on final-5. The hand-off Liberty carries setup and hold arcs for
+  (0 to 1.1 ns after the mean `hclk` arrival): the least margin is +10.3 ps of
+  hold at FF on final-6 and on nan-eco-3. The hand-off Liberty carries setup and hold arcs for
   `hresetn` against `hclk`, written with that window, so the top can check the
   release.
 - **Request queue rows.** Synthesis warns that the request queue's row reads
@@ -166,8 +171,8 @@ Nothing is pending in either sign-off. These limits of the evidence remain:
 - **Hand-off views.** The written SDC gives the project's figures in the
   layout timer, to 0.05 ps at FF, now that it is written with SS and FF
   loaded together. Plain OpenSTA reads it with the netlist and SPEF and gives
-  0.9 ps more setup slack at SS on final-5 (6.7 ps on final-4, from its delay
-  calculation on one `OA332x1` arc). The abstract's pins carry no antenna
+  0.3 ps more setup slack at SS on nan-eco-3 (0.9 ps on final-5, 6.7 ps on
+  final-4, from its delay calculation on one `OA332x1` arc). The abstract's pins carry no antenna
   figures, the `mbist` mode has no timing model, and the models leave out
   clock uncertainty and the exceptions that name `-through` or `-to` points.
   No top-level run has read the views.
@@ -183,9 +188,10 @@ Nothing is pending in either sign-off. These limits of the evidence remain:
   endpoints itself with 1,634 buffers, which put the power over its goal
   (28.619 mW, signoff-16), so the route stage now repairs hold first
   (`runs/spares.rst`). In release 1.1 about 800 of the buffers sat on these
-  pins. At the sign-off those pins keep
-  11 to 53 ps of hold at FF (median 29 ps) where the route stage repaired to
-  7 ps, so the route stage sees these port paths well below the sign-off.
+  pins, and at the sign-off those pins kept 11 to 53 ps of hold at FF (median
+  29 ps) where the route stage repaired to 7 ps, so the route stage sees these
+  port paths well below the sign-off. The route stage's estimate was not
+  changed in release 1.2.
   The cause (run hold-path-1): the global routes overestimate the clock
   wires' delay, more on the fill stage's deep gated branch than at the port
   budgets' reference register, so these paths read about 8 ps worse there
