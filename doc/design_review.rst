@@ -200,8 +200,8 @@ Release 1.2 plan
 
 The plan of release 1.2 (spare cells in the base layout, then FLOAT16 NaN
 quieting as a metal-only ECO on them) was read twice by working cases through
-it. The first reading gave E1 to E5. The second, by a reader given only the
-requirements and the written plan, gave F1 to F25, and worked the gate list
+it. The first reading gave E1 to E5. The second, which had only the
+requirements and the written plan to go on, gave F1 to F25, and worked the gate list
 through 0x7C01, 0xFC00, 0x7E00, 0x7DFF, 0x7D00, 0xFE01, 0x3C00, a FLOAT32 word,
 a word with both FLOAT16 and FLOAT32 set, an invalid lane and an absent
 component, each giving ``old | X`` as planned. Runs are named as in the run
