@@ -27,8 +27,8 @@ check, and differs from 0191fc0 in nothing else that a build or the sign-off
 reads, and `make views` at 8a8363d on the same build wrote the hand-off views
 from the ECO's layout and passed `make check-views` (views-5). The figures
 below come from those runs (`runs/release.rst`). CI (`.ci/run`) passed from
-a clean clone of 8a8363d in 17.6 minutes. Later commits add only records and
-documents. Known weaknesses that
+a clean clone of 8a8363d in 17.6 minutes. Later commits add records,
+documents and the make rule that copies the ECO's spare map into `runs/`. Known weaknesses that
 no check fails are listed under [Notes](#notes).
 
 **Release 1.1** is commit 4a177c6 (layout final-5), and **release 1.0** is
