@@ -900,7 +900,10 @@ The margin is the largest of these for its stage over both layouts, rounded
 up. Run correlation-3 measured the release layout final-5 itself against its
 sign-off (signoff-14) and found 0.9 and 1.9 ps on placement estimates, -0.4
 and 4.8 ps on the global routes and 2.1 and 3.7 ps on extracted wires (SS and
-FF), within both margins. The route stage repairs hold on its global routes to 7 ps, and the ECO
+FF), within both margins. Run correlation-4 on release 1.2's base final-6
+(against signoff-17) found 4.7 ps on the global routes and 4.6 ps on
+extracted wires at FF, the second 0.6 ps over the ECO stage's margin at an
+endpoint with 14.5 ps to spare, so the margin was kept. The route stage repairs hold on its global routes to 7 ps, and the ECO
 stage on extracted wires to 4 ps; both pad only the endpoints under the
 margin. The clock tree stage repairs no hold: its estimates fit a finished
 layout about as well as the global routes do, but between that stage and the

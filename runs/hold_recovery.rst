@@ -107,6 +107,24 @@ found no more than the margins cover::
     hold correlation: margins (largest optimism near each stage's worst, either corner,
       up to a whole ps): placement 2.0 ps, global_route 5.0 ps, extracted 4.0 ps
 
+Run correlation-4 measured release 1.2's base final-6 against signoff-17, in
+the release run's build at 58c8c1e. On extracted wires it found 4.57 ps at FF
+near the worst, 0.57 ps more than the ECO stage's 4 ps margin covers, at a
+register file's address pin::
+
+    SS     global_route      26  -10.76   -1.17    3.63    3.63    3.63  -24.14  near 26.5
+    SS     extracted         46   -0.82    1.35    3.24    3.24    3.24  -10.34  near 31.9
+    FF     global_route     508   -1.43    1.19    3.22    4.73    4.73  -16.44  near 12.6
+    FF     extracted        564    0.40    1.06    1.64    4.57    4.57   -7.65  near 14.5: u_line_buffer.g_bank[7].u_bank.u_macro/waddr_in[4]
+    hold correlation: margins (largest optimism near each stage's worst, either corner,
+      up to a whole ps): placement 2.0 ps, global_route 5.0 ps, extracted 5.0 ps
+
+That endpoint keeps 14.5 ps of hold in the flow, so the miss of the margin
+cost nothing here, and the sign-off's worst hold at FF is +4.1 ps. The ECO
+stage's margin was not raised to 5 ps in release 1.2, since a new margin
+reruns the layout from the route stage on and the endpoint over it kept its
+hold. A third layout now stands beside the two that set the margins.
+
 Over all endpoints within 40 ps of the sign-off's worst, the largest optimism
 is 15.6 ps on the global routes and 11.1 ps on extracted wires
 (correlation-1), at endpoints that keep slack to spare. One endpoint in

@@ -597,3 +597,12 @@ without taps, fill and decap.
      -
      - 8,682
      - ``handoff_views.rst``
+   * - correlation-4
+     - hold slack of final-6 under each stage's parasitics against signoff-17: extracted optimism 4.6 ps at FF near the worst
+     -
+     -
+     - +4.5
+     -
+     -
+     - 8,682
+     - ``hold_recovery.rst``

@@ -200,7 +200,10 @@ Nothing is pending in either sign-off. These limits of the evidence remain:
   tried. Chains are reordered within themselves only, and
   1,577 links still join two leaves. The margins rest on two layouts
   (release 1.0's and hold-E's); final-5, measured after the release
-  (correlation-3), lies within them. One endpoint of hold-E fell 16 ps from
+  (correlation-3), lies within them, and on final-6 (correlation-4) the
+  extracted wires' optimism near the worst reached 4.6 ps at FF, 0.6 ps over
+  the ECO stage's 4 ps margin, at an endpoint with 14.5 ps to spare. The
+  margin was not changed. One endpoint of hold-E fell 16 ps from
   its global-route figure once routed; the ECO's 4 ps repair mends such
   endpoints. `runs/hold_recovery.rst` lists what was not done.
 - **Dont-use list.** Each bar carries its reason in `flow/dont_use.tcl`. Two
