@@ -3,17 +3,17 @@
 POPPY ?= poppy
 CHECKS_PYTHON ?= $(PYTHON_EXE)
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_NETLIST ?= build/eco/final.v
-SCAN_CHAINS ?= build/cts/scan_chains.txt
+SCAN_NETLIST ?= $(ROOT)/eco/final.v
+SCAN_CHAINS ?= $(ROOT)/cts/scan_chains.txt
 SCAN_SEED ?= 1
 FOUR_STATE_SEED ?= 1
 FOUR_STATE_OPTIONS ?=
 FOUR_STATE_NETLIST_OPTIONS ?= +netlist
 HRESETN_MIN_DELAY ?= 0
 IR_SUPPLY_VOLTS ?= 0.70
-IR_INPUT ?= $(firstword $(wildcard build/signoff/vaf/ir) build/place)
-FINAL_DEF ?= build/eco/final.def
-LAYOUT_DIR ?= build/eco
+IR_INPUT ?= $(firstword $(wildcard build/signoff/$(SIGNOFF_NAME)/ir) $(ROOT)/place)
+FINAL_DEF ?= $(ROOT)/eco/final.def
+LAYOUT_DIR ?= $(ROOT)/eco
 CHECKS_DIR ?= build
 FOUR_STATE_RTL ?= $(RTL)
 

@@ -43,15 +43,30 @@ set_design_rules -same_polarity
 # Keep the units apart only for the count, optimising across them
 set_keep_hierarchy -all -across
 
-# Read the design and the functional constraints
+# Read the design and the functional constraints, a grade's where one is given
 puts "synthesis: reading [llength $rtl_files] RTL files"
 read_rtl -top vaf {*}$rtl_files
 link_design vaf
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+puts "synthesis: reading $constraints_dir/func.sdc"
+read_sdc -read_dir /opt/signoff -read_dir constraints $constraints_dir/func.sdc
+
+# Time port paths against the registers' clock where a grade asks for it
+# Without a clock latency in the constraints, gatesyn's estimate lets a path
+# from an input start up to the clock tree's delay later than the SDC says.
+# The port budgets are counted from the registers' mean clock arrival, so no
+# such time exists in layout: at 833 ps the estimate put shd_ready 229 ps late
+# and met the head of the tag FIFO, which missed by 101 ps after placement.
+# A latency of 1 ps counts the tree behind clock gates alone.
+if {[info exists ::env(SYNTH_CLOCK_LATENCY)]} {
+    puts "synthesis: clock latency $::env(SYNTH_CLOCK_LATENCY) ps at the registers"
+    set_clock_latency $::env(SYNTH_CLOCK_LATENCY) [get_clocks {clk hclk}]
+}
 
 # Build for the core clock, keeping the inner stages for eqcheck
-puts "synthesis: mapping at the slow corner"
-synthesize -effort high -stages $output_dir/stages
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "high"}]
+puts "synthesis: mapping at the slow corner, effort $effort"
+synthesize -effort $effort -stages $output_dir/stages
 
 # Write the netlist with unit paths in the instance names
 write_netlist -flat -paths $output_dir/vaf.v
