@@ -1,9 +1,10 @@
 # Continuous integration
 
 .PHONY: ci ci-model ci-benches ci-bench ci-eco-bench ci-flow ci-placed-design ci-early ci-floorplan check-formal check-open-vertex \
+	ci-checks ci-base-checks ci-grade-checks grade-1200-place \
 	check-request-rows check-stride-edge
 
-ci: ci-model check-formal ci-benches ci-flow ci-placed-design equivalence-placed ci-early ci-floorplan
+ci: ci-model check-formal ci-benches ci-flow ci-checks
 	@echo "ci: every step passed"
 
 # Test the reference model
@@ -22,24 +23,37 @@ ci-bench:
 ci-eco-bench: build/patched/design.json check-patched-model
 	signoff run signoff/vaf_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
 
-# Run the flow through placement
+# Run both grades' flows through placement side by side, after what they share
 ci-flow:
-	$(MAKE) place
+	$(MAKE) patched $(MACRO_LIBERTY)
+	$(MAKE) -j2 place grade-1200-place
+
+grade-1200-place: patched
+	$(GRADE_1200) place
+
+# Check both grades' placed designs side by side
+ci-checks:
+	$(MAKE) -j2 ci-base-checks ci-grade-checks
+
+ci-base-checks: ci-placed-design equivalence-placed ci-early ci-floorplan
+
+ci-grade-checks: patched
+	$(GRADE_1200) ci-placed-design equivalence-grade-placed ci-early ci-floorplan
 
 # Hold the placed design to its constraints, macros and supplies in every mode
-ci-placed-design: ci-flow
+ci-placed-design: $(ROOT)/place/placed.odb
 	for mode in func scan_shift mbist; do \
-		MODE=$$mode PLACED_DB=build/place/placed.odb $(LAYOUT) checks/placed_design.tcl || exit 1; \
+		MODE=$$mode PLACED_DB=$(ROOT)/place/placed.odb $(LAYOUT) checks/placed_design.tcl || exit 1; \
 	done
 
 # Check constraints and taps on the placed design
-ci-early: ci-flow
-	signoff run signoff/vaf.toml --early build/place/placed.def --out build/signoff-early
+ci-early: $(ROOT)/place/placed.odb $(if $(GRADE),$(ROOT)/design.json)
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(ROOT)/place/placed.def --out $(ROOT)/signoff-early
 
 # Hold the floorplan and scan chains to their targets
-ci-floorplan: ci-flow
-	python3 checks/floorplan.py build/floorplan/floorplan.def build/place/placed.def
-	python3 -m pytest -q checks/test_floorplan.py
+ci-floorplan: $(ROOT)/place/placed.odb
+	python3 checks/floorplan.py $(ROOT)/floorplan/floorplan.def $(ROOT)/place/placed.def
+	$(if $(GRADE),,python3 -m pytest -q checks/test_floorplan.py)
 
 # Run the formal proofs
 check-formal: check-open-vertex check-request-rows check-stride-edge

@@ -53,9 +53,7 @@ build/patched_synth/inputs.hash: build/patched/design.json $(CONSTRAINTS) tools/
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 
-build/patched_synth/vaf.v: build/patched_synth/inputs.hash
-	tclsh flow/macro_liberty.tcl $(KIT_LIB)/fakeregfile_128x64.lib build/lib/fakeregfile_128x64.lib
-	tclsh flow/macro_liberty.tcl $(KIT_LIB)/fakeregfile_64x64.lib build/lib/fakeregfile_64x64.lib
+build/patched_synth/vaf.v: build/patched_synth/inputs.hash $(MACRO_LIBERTY)
 	$(SYNTHESIS) build/patched_synth build/lib $(PATCHED_RTL) 2>&1 | tee build/patched_synth/synth.log
 
 patched-synth: build/patched_synth/vaf.v

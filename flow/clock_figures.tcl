@@ -13,7 +13,7 @@ extract_for_timing $platform_dir/rcx_patterns.rules
 
 # Read the functional mode
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 
 # Stop with a message
@@ -74,7 +74,7 @@ set rows {}
 set extremes {}
 foreach clock $clocks {
     if {![llength [get_clocks -quiet $clock]]} {
-        fail "no clock $clock in constraints/func.sdc"
+        fail "no clock $clock in $constraints_dir/func.sdc"
     }
     if {![dict exists $port_groups $clock]} {
         fail "no port group for $clock"
@@ -171,7 +171,7 @@ if {[dict size $macros_reached] != [llength $macro_pins]} {
 
 # Write the table of the corner
 set table [open $results_dir/$corner.txt w]
-puts $table "Clock insertion at $corner on $::env(ECO_DIR)/final.odb, constraints/func.sdc, extracted wires"
+puts $table "Clock insertion at $corner on $::env(ECO_DIR)/final.odb, $constraints_dir/func.sdc, extracted wires"
 puts $table "Arrival of the rising edge in ps, midway between early and late, from the clock edge at the BUFx4 port driver,"
 puts $table "whose own delay is the driver column"
 puts $table ""

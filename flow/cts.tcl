@@ -13,6 +13,11 @@ set block [ord::get_db_block]
 source flow/dont_use.tcl
 bar_cells
 
+# Raise the setup repair's effort where the grade asks for it
+if {$setup_effort eq "high"} {
+    raise_setup_effort
+}
+
 # Estimate clock wires as M5, where the tree is routed
 # The platform's clock wire is about 2.7 times as resistive as M5.
 set_wire_rc -clock -layer M5

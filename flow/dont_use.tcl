@@ -30,6 +30,7 @@ proc bar_cells {} {
 # Only endpoints under the margin get buffers: the margin is measured, so
 # endpoints that meet it are not padded further (tools/hold_repair.tcl).
 source tools/hold_repair.tcl
+source tools/setup_repair.tcl
 proc repair_hold {margin} {
     unset_dont_use $::hold_cells
     repair_hold_below_margin $margin

@@ -20,6 +20,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 source flow/dont_use.tcl
 bar_cells
+
+# Raise the setup repair's effort where the grade asks for it
+if {$setup_effort eq "high"} {
+    raise_setup_effort
+}
 set block [ord::get_db_block]
 
 # Count the router violations of a database before it is extracted

@@ -14,7 +14,8 @@ proc fail {message} {
 }
 
 # Check the inputs before the long steps
-set stage_defs [list placement build/place/placed.def clock_tree build/cts/cts.def route build/route/routed.def \
+set build_root $::env(BUILD_ROOT)
+set stage_defs [list placement $build_root/place/placed.def clock_tree $build_root/cts/cts.def route $build_root/route/routed.def \
     eco $eco_dir/final.def]
 foreach path [concat [dict values $stage_defs] $eco_dir/final.odb] {
     if {![file readable $path]} { fail "no $path" }

@@ -20,7 +20,7 @@ if {![file readable $eco_dir/final.odb]} { error "hold correlation: no $eco_dir/
 read_db $eco_dir/final.odb
 set ::clock_tree_built 1
 foreach mode {func mbist scan_shift} {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode $constraints_dir/$mode.sdc
 }
 foreach mode {func mbist scan_shift} {
     define_scene $mode -mode $mode -liberty $liberty_files

@@ -14,7 +14,7 @@ if {$corner ni {SS FF}} { error "hold path: CORNER $corner is not SS or FF" }
 if {![file readable $eco_dir/final.odb]} { error "hold path: no $eco_dir/final.odb" }
 read_db $eco_dir/final.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -5,7 +5,7 @@ set results_dir $::env(RESULTS_DIR)
 
 # Read the placement in the functional mode
 read_db $results_dir/placed.odb
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]

@@ -2,6 +2,12 @@
 
 source flow/settings.tcl
 
+# Take a grade's settings and constraints where one is given
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set macro_lib_dir build/lib
 set_thread_count 6

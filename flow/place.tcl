@@ -8,8 +8,8 @@ set results_dir $::env(RESULTS_DIR)
 # functional mode, so placement and repair must see the MBIST mode too.
 file mkdir $results_dir
 read_db $::env(FLOORPLAN_DIR)/floorplan.odb
-read_sdc -mode func constraints/func.sdc
-read_sdc -mode mbist constraints/mbist.sdc
+read_sdc -mode func $constraints_dir/func.sdc
+read_sdc -mode mbist $constraints_dir/mbist.sdc
 define_scene func -mode func -liberty $liberty_files
 define_scene mbist -mode mbist -liberty $liberty_files
 source $platform_dir/setRC.tcl
@@ -20,6 +20,11 @@ set dbu [$block getDbUnitsPerMicron]
 # Bar flip-flops without a scan twin, latches and the weak sizes from repair
 source flow/dont_use.tcl
 bar_cells
+
+# Raise the setup repair's effort where the grade asks for it
+if {$setup_effort eq "high"} {
+    raise_setup_effort
+}
 
 # Place globally, timing driven, against the tree still to come
 puts "place: global placement"

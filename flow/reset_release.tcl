@@ -14,7 +14,7 @@ extract_for_timing $platform_dir/rcx_patterns.rules
 
 # Read the functional mode
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 
 # Time hresetn as an AHB input

@@ -20,6 +20,11 @@ set block [ord::get_db_block]
 source flow/dont_use.tcl
 bar_cells
 
+# Raise the setup repair's effort where the grade asks for it
+if {$setup_effort eq "high"} {
+    raise_setup_effort
+}
+
 # Keep signals on M2 to M7, M8 and M9 carry power only
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 $low_layer_adjustment

@@ -27,7 +27,7 @@ lappend fast_liberty $macro_lib_dir/fakeregfile_128x64.lib $macro_lib_dir/fakere
 # shift sees, so they are cut here.
 proc read_modes {} {
     foreach mode {func mbist scan_shift} {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode $::constraints_dir/$mode.sdc
     }
     set_mode scan_shift
     unset_case_analysis [get_ports {scan_en scan_mode}]

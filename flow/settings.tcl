@@ -48,6 +48,7 @@ set chain_count 16
 # Clock trees and repair
 set clock_skew 25
 set setup_margin 10
+set setup_effort normal
 
 # Hold repair margins by stage: the largest optimism of each stage's
 # parasitics against the sign-off's near the stage's worst endpoints, over

@@ -6,7 +6,7 @@ set mode $::env(MODE)
 
 # Read the placement under the mode's constraints
 read_db $results_dir/placed.odb
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
