@@ -414,3 +414,174 @@ table of ``runs/runs.rst``.
      - minor
      - They serve later changes in metal only, as the Size section states.
      - none
+
+Release 1.3 plan
+================
+
+The plan of the 1.2 GHz grade was read twice by working cases through it.
+The first reading, against the requirements, release 1.2 as built and the
+grade's draft limits, gave G1 to G5. The second had only the requirements and
+the written plan of the grade (``doc/grade_1200.rst``) to go on and gave R1 to
+R18. Runs are named as in the run table of ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An RTL change for the grade moves the NaN patch's context or the
+       base, so the patched copy, the ECO's spare map and frozen start no
+       longer hold.
+     - serious
+     - The grade is closed by implementation alone on release 1.2's
+       function. A class that can't close so is listed with the RTL change
+       it needs.
+     - ``record`` of ``vaf`` and ``vaf_eco`` in the release run, without
+       re-recording
+   * - G2
+     - The patched copy's bench runs at 0.943 ns, so the grade's power
+       check fails on the workload's clock.
+     - serious
+     - ``flow/grade_design.py`` writes the grade's design description with
+       ``+period_ns=0.833`` on every bench run.
+     - ``power`` and ``ir`` of the grade's sign-off
+   * - G3
+     - One build tree for two grades: the grade overwrites final-6 or is
+       measured on it.
+     - serious
+     - Every stage and own check takes the make variable ``ROOT``; the grade
+       builds under ``build/vaf_1200``.
+     - ``frozen`` of the grade's sign-off beside ``record`` of ``vaf`` and
+       ``vaf_eco`` in the same release run
+   * - G4
+     - Outside budgets scaled with the period leave the top's fill path
+       60 ps short.
+     - serious
+     - The grade keeps the specification's absolute budgets (fill 520, index
+       330, request 380, shader 470 ps).
+     - ``sdc`` and ``slack`` of the grade's sign-off
+   * - G5
+     - ``--early`` judges no macro legality, supplies or equivalence, so a
+       wrong clone on the 512-bit read lands unchecked.
+     - moderate
+     - CI runs the placed-design check and equivalence on the grade's
+       placed netlist.
+     - CI ``ci-grade-checks`` and its time
+   * - R1
+     - A bare ``make clock-figures`` or ``make hold-correlation`` measures
+       final-6, not the grade.
+     - serious
+     - The grade's checks run as ``make GRADE=vaf_1200 ...``, which sets the
+       root, constraints and sign-off folder. The checks name the layout they
+       read in their first line.
+     - the grade's own checks in the release run
+   * - R2
+     - The grade's root lies under ``build``, and shared folders might be
+       built twice side by side.
+     - minor
+     - ``make clean`` of the 943 ps grade removes its stage folders only.
+       The register files' Liberty is a target of its own and CI builds it
+       and the patched copy before the two flows start.
+     - CI ``ci-flow``
+   * - R3
+     - A frozen start relative to the root would compare the grade with
+       itself.
+     - serious
+     - The start is ``build/eco/final.def`` by name, and ``make signoff``
+       builds final-6 first.
+     - ``frozen`` of the grade's sign-off
+   * - R4
+     - ``--record`` on all three runs would re-record release 1.2's rows.
+     - serious
+     - ``SIGNOFF_ARGS`` reaches the grade's run alone; the grade's
+       ``--release`` run is separate.
+     - ``runs/signoff.csv`` after the release run
+   * - R5
+     - Scripts edited to take a root might change what release 1.2's flow
+       builds.
+     - moderate
+     - The edits add variables with release 1.2's values as defaults.
+     - ``record`` of ``vaf`` and ``vaf_eco`` in the release run
+   * - R6
+     - Output budgets measured from the clock port would leave the shader
+       port short by about 23 ps at 341 ps of insertion.
+     - serious
+     - The port budgets are counted from the registers' mean clock arrival
+       (the timing budget section of the specification), so insertion does
+       not shorten them.
+     - ``slack`` of the grade's sign-off
+   * - R7
+     - Synthesis with all three thresholds might spread fast cells beyond
+       the failing paths.
+     - moderate
+     - The SLVT share and power are read after synthesis, placement and the
+       final layout.
+     - the closure record's threshold table; ``goals`` (``power_mw``)
+   * - R8
+     - The drop at 1.2 GHz needs the scaled macro powers and 833 ps
+       activity on every layout of the grade.
+     - serious
+     - The grade's limits give 1.70 and 1.14 mW; its bench runs at 833 ps.
+     - ``ir`` of the grade's sign-off and ``check-ir-map`` on its result
+   * - R9
+     - The own checks of the grade and their limits were not listed.
+     - moderate
+     - The grade runs every own check of the 943 ps grade on its own root;
+       the port register limit is 5% of the SDC's period.
+     - the grade's own checks in the release run
+   * - R10
+     - A leftover 943 ps bound or scaled budget in shared constraints.
+     - minor
+     - The grade's crossings file bounds crossings and resets to 833 ps and
+       is sourced in all three modes; budgets are absolute.
+     - ``crossings`` and ``sdc`` of the grade's sign-off
+   * - R11
+     - The grade's ECO margin starts at 4 ps against 4.6 ps of measured
+       optimism.
+     - moderate
+     - The grade measures its own correlation and sets its margins from it.
+     - ``make GRADE=vaf_1200 hold-correlation``
+   * - R12
+     - A coarse time step could round the bench's half period.
+     - minor
+     - The bench forms the clock in whole picoseconds (416 and 417 ps).
+     - ``power`` of the grade's sign-off
+   * - R13
+     - CI's time with the grade was not estimated.
+     - moderate
+     - Both flows run side by side; the time is recorded against 17.6
+       minutes.
+     - CI time in ``runs/release.rst``
+   * - R14
+     - The views of two grades would share one folder.
+     - serious
+     - ``VIEWS_DIR`` is per grade; ``make views`` and ``make check-views``
+       run on both.
+     - ``make views``
+   * - R15
+     - A miss at 833 ps had no path to release.
+     - minor
+     - A miss after three attempts goes into ``signoff/pending`` with its
+       figure and cause, and the README says the grade is not signed off.
+     - the closure record
+   * - R16
+     - The locked limits' copy was not in the plan.
+     - minor
+     - It was committed alone, first.
+     - CI ``lock``
+   * - R17
+     - Pins that depend on the netlist would move only to be caught at
+       sign-off.
+     - minor
+     - The grade's floorplan is compared with final-6 at the trial.
+     - ``frozen`` of the grade's early sign-off
+   * - R18
+     - Records and documents of the release were not in the plan.
+     - minor
+     - The closure record, run table and README of release 1.3.
+     - ``runs/grade_1200.rst``, ``runs/runs.rst``
