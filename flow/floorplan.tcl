@@ -40,6 +40,10 @@ if {$box < $bank_row + $request_strip} {
     puts "floorplan: box raised from $box um to fit the bank row"
     set box [expr {$grid * ceil(($bank_row + $request_strip) / $grid)}]
 }
+if {$die_box ne ""} {
+    puts "floorplan: box held at $die_box um, from $box um"
+    set box $die_box
+}
 set notch [expr {$grid * round($box * sqrt($notch_share) / $grid)}]
 set arm [expr {$box - $notch}]
 set l_area [expr {$box * $box - $notch * $notch}]

@@ -79,7 +79,9 @@ close $table
 set paths_file $results_dir/path_classes_${mode}_paths.txt
 file delete $paths_file
 foreach row [lsort -real -index 2 $rows] {
-    report_checks -path_delay max -to [get_pins [lindex $row 4]] -fields {slew cap fanout} -digits 1 >> $paths_file
+    set name [lindex $row 4]
+    set target [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+    report_checks -path_delay max -to $target -fields {slew cap fanout} -digits 1 >> $paths_file
 }
 puts [format "path classes: %d classes written to %s, WNS %.1f ps" [llength $rows] $results_dir/path_classes_$mode.txt \
     [sta::worst_slack -max]]

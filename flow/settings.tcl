@@ -3,6 +3,8 @@
 # Floorplan
 set utilization 0.52
 set notch_share [expr {1.0 / 3.0}]
+# Box edge held for a grade that keeps another layout's outline, empty to size it
+set die_box {}
 set row_height 0.27
 set site_width 0.054
 set channel 18.36
