@@ -86,7 +86,7 @@ reason = "the slave tells transfers apart by HTRANS[1] alone: NONSEQ and SEQ are
 # Power window
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
