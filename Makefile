@@ -278,6 +278,7 @@ check-views: $(VIEWS_DIR)/vaf_SS.lib $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/sdc/func.
 	python3 checks/views.py --timing $(VIEWS_DIR)/timing/*.log
 
 # Setup paths of a stage's database by class of start and end, in both modes at speed
+# PATH_CLASS_SPEF names a sign-off run's extracted parasitics for a routed database.
 PATH_CLASS_STAGE ?= place/placed
 PATH_CLASS_SLACK ?= 100
 
@@ -286,6 +287,7 @@ path-classes:
 	for mode in func mbist; do \
 		DATABASE=$(ROOT)/$(PATH_CLASS_STAGE).odb MODE=$$mode RESULTS_DIR=$(ROOT)/path_classes/$(notdir $(PATH_CLASS_STAGE)) \
 			SLACK_LIMIT=$(PATH_CLASS_SLACK) $(if $(filter place/placed,$(PATH_CLASS_STAGE)),,PROPAGATED=1) \
+			$(if $(PATH_CLASS_SPEF),SPEF=$(PATH_CLASS_SPEF)) \
 			$(LAYOUT) flow/path_classes.tcl 2>&1 | tee $(ROOT)/path_classes/$(notdir $(PATH_CLASS_STAGE))_$$mode.log || exit 1; \
 	done
 

@@ -19,7 +19,11 @@ if {[info exists ::env(PROPAGATED)]} {
     set_propagated_clock [all_clocks]
     set_wire_rc -clock -layer M5
 }
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # Name the unit of a pin: a port's interface, a register file, or the first level of its hierarchy
 # Lane indices are folded, so that both lanes of a unit form one class.
