@@ -17,6 +17,7 @@ CENSUS_STAGES = {"cts": "clock_tree", "route": "route", "eco": "eco"}
 MESSAGES = {
     "RSZ-0032": re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers\.$"),
     "RSZ-0046": re.compile(r"\[INFO RSZ-0046\] Found (\d+) endpoints with hold violations\.$"),
+    "RSZ-0033": re.compile(r"\[INFO RSZ-0033\] No hold violations (found)\.$"),
     "RSZ-0040": re.compile(r"\[INFO RSZ-0040\] Inserted (\d+) buffers\.$"),
     "RSZ-0059": re.compile(r"\[INFO RSZ-0059\] Removed (\d+) buffers\.$"),
     "RSZ-0038": re.compile(r"\[INFO RSZ-0038\] Inserted (\d+) buffers in (\d+) nets\.$"),
@@ -61,9 +62,22 @@ def parse_log(stage, path):
     if not os.path.isfile(path):
         fail(f"missing {path}")
     found = collections.defaultdict(list)
+    later_round = None
     with open(path, errors="replace") as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
+
+            # Drop the hold buffers of a high-effort round that the repair took back
+            if "RSZ-9938" in line:
+                later_round = len(found["RSZ-0032"])
+            if "RSZ-9930" in line:
+                if later_round is None:
+                    fail(f"{path}:{number}: a repair taken back without a later round to drop: {line}")
+                dropped = found["RSZ-0032"][later_round:]
+                del found["RSZ-0032"][later_round:]
+                print(f"hold census: {path}:{number}: {sum(int(groups[0]) for groups in dropped)} hold buffers "
+                      f"of a round taken back not counted", flush=True)
+                later_round = None
             for key, pattern in MESSAGES.items():
                 if key in line:
                     match = pattern.search(line)
@@ -79,7 +93,8 @@ def parse_log(stage, path):
                     if match:
                         found[key].append(match.groups())
     missing = [key for key in REQUIRED[stage] if not found[key]]
-    if stage == "eco" and not found["RSZ-0032"] and not found["eco_clean"]:
+    # The ECO stage names its hold buffers, or says that it found no hold to repair
+    if stage == "eco" and not found["RSZ-0032"] and not found["RSZ-0033"] and not found["eco_clean"]:
         missing.append("RSZ-0032")
     if missing:
         fail(f"{path}: no {', '.join(missing)}")
