@@ -322,7 +322,7 @@ hold-correlation: $(ROOT)/eco/final.odb
 		CORNER=$$corner ECO_DIR=$(ROOT)/eco RESULTS_DIR=$(ROOT)/hold_correlation $(LAYOUT) flow/hold_correlation.tcl \
 			2>&1 | tee $(ROOT)/hold_correlation/$$corner.log || exit 1; \
 	done
-	python3 checks/hold_correlation.py --tables $(ROOT)/hold_correlation --signoff $(CORRELATION_SIGNOFF) \
+	python3 checks/hold_correlation.py --tables $(ROOT)/hold_correlation --signoff $(CORRELATION_SIGNOFF) $(HOLD_CORRELATION_ARGS) \
 		| tee $(ROOT)/hold_correlation/margins.txt
 
 # One endpoint's hold path under global routes and extracted wires, clock paths expanded

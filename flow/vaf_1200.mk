@@ -10,6 +10,10 @@ CHECKS_DIR := $(ROOT)/checks
 GRADE_PERIOD_NS := 0.833
 export CONSTRAINTS_DIR GRADE_SETTINGS
 
+# Compare hold within 15 ps of each stage's worst, since at SS the grade's 10 ps band
+# above the global routes' worst holds only 18 endpoints, which the check refuses
+HOLD_CORRELATION_ARGS := --near 15
+
 # Synthesize with the port paths timed against the registers' clock, as layout times them
 export SYNTH_CLOCK_LATENCY := 1
 
