@@ -21,7 +21,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc $(addsuffix /*.sdc,$(CONSTRAINTS_DIR
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(GRADE_SETTINGS) $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place picture cts route eco gds final nan-eco eco-cone views check-views clock-figures hold-census \
-	grade-1200-final grade-1200-views grade-1200-check-views \
+	grade-1200-final grade-1200-views \
 	hold-correlation hold-path check-spares signoff path-classes \
 	model clean FORCE
 .DELETE_ON_ERROR:
@@ -235,17 +235,13 @@ $(VIEWS_DIR)/sdc/func.sdc: $(VIEWS_DIR)/vaf.spef $(CONSTRAINTS) flow/libraries.t
 
 views: $(VIEW_GDS) $(VIEWS_DIR)/vaf_SS.lib $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/sdc/func.sdc check-views
 
-# Write and check the 1.2 GHz grade's views too, after the 943 ps grade's
+# Write and check the 1.2 GHz grade's views too, once the 943 ps grade's abstract is written
 ifeq ($(GRADE),)
-views: grade-1200-views
-check-views: grade-1200-check-views
+check-views: grade-1200-views
 endif
 
 grade-1200-views: patched
 	$(GRADE_1200) views
-
-grade-1200-check-views: patched
-	$(GRADE_1200) check-views
 
 # Check the views, and see a slow view passed off as the fast one and the bounding-box abstract fail
 VIEW_ARGUMENTS := --lef $(VIEWS_DIR)/vaf.lef --view TT $(VIEWS_DIR)/vaf_TT.lib --view SS $(VIEWS_DIR)/vaf_SS.lib \
@@ -276,6 +272,16 @@ check-views: $(VIEWS_DIR)/vaf_SS.lib $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/sdc/func.
 		fi; \
 	done; done
 	python3 checks/views.py --timing $(VIEWS_DIR)/timing/*.log
+	$(if $(GRADE),$(GRADE_ABSTRACT_CHECK))
+
+# Hold a grade's abstract to the 943 ps grade's, and see a moved pin fail
+define GRADE_ABSTRACT_CHECK
+python3 checks/abstract_compare.py build/views/vaf.lef $(VIEWS_DIR)/vaf.lef
+	sed '0,/^        RECT /s/^        RECT [0-9.]* /        RECT 0.001 /' $(VIEWS_DIR)/vaf.lef > $(VIEWS_DIR)/moved_pin.lef
+	! python3 checks/abstract_compare.py build/views/vaf.lef $(VIEWS_DIR)/moved_pin.lef > $(VIEWS_DIR)/moved_pin.log
+	grep -q "differs" $(VIEWS_DIR)/moved_pin.log
+	@echo "views: an abstract with one pin moved fails against the 943 ps grade's, as it must"
+endef
 
 # Setup paths of a stage's database by class of start and end, in both modes at speed
 # PATH_CLASS_SPEF names a sign-off run's extracted parasitics for a routed database.

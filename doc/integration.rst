@@ -18,6 +18,106 @@ specification*, section Timing budget, and the ports and registers in
 *Poyang-VAF interface*.
 
 
+Speed grades
+============
+
+The block comes in two grades, which differ only in the period of ``clk`` and
+in their layouts. Both carry release 1.2's function, with the FLOAT16 NaN
+quieting patch, and share one outline, one set of pins in one order, one bump
+plan and one power grid on M8 and M9, so either grade's views drop into the
+same place at the top. Take every view of a grade from that grade's folder.
+
+.. list-table:: Grades and their views
+   :header-rows: 1
+   :widths: 20 16 16 24 24
+
+   * - Grade
+     - ``clk``
+     - ``hclk``, scan shift
+     - Layout and sign-off configuration
+     - Views (``make views``)
+   * - 943 ps (release 1.2)
+     - 943 ps
+     - 2.5 ns, 10 ns
+     - nan-eco-3 on final-6, ``signoff/vaf_eco.toml``
+     - ``build/views``
+   * - 1.2 GHz
+     - 833 ps
+     - 2.5 ns, 10 ns
+     - g1200-5, ``signoff/vaf_1200.toml``
+     - ``build/vaf_1200/views``
+
+The port budgets are the same absolute figures in both grades, because the
+delays outside the block don't shrink with the period: fill 520 ps, index
+330 ps, request 380 ps, shader 470 ps on ``clk``, AHB 1.1 ns on ``hclk`` and
+4 ns for the scan ports in shift. At 833 ps about 269, 450, 402 and 317 ps
+remain inside for the fill, index, request and shader ports. In the 1.2 GHz
+grade every clock crossing and both resets are bounded to 833 ps.
+
+The 1.2 GHz grade's clock reaches the same sinks. Its insertion, measured by
+``make GRADE=vaf_1200 clock-figures`` on g1200-7 in the same way as the table
+of release 1.2 below, is 17.4 ps longer at SS, so balance each grade's clock
+pin on its own mean.
+
+.. list-table:: Clock insertion of the 1.2 GHz grade (ps), run clock-figures-7 on g1200-7
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Least
+     - Mean
+     - Greatest
+     - Port skew
+     - Port offset
+   * - ``clk``
+     - SS
+     - 337.9
+     - 354.1
+     - 456.4
+     - 29.1
+     - +16.4
+   * - ``clk``
+     - TT
+     - 241.9
+     - 255.9
+     - 320.4
+     - 24.8
+     - +13.1
+   * - ``clk``
+     - FF
+     - 186.0
+     - 199.0
+     - 242.6
+     - 22.5
+     - -11.4
+   * - ``hclk``
+     - SS
+     - 184.9
+     - 185.2
+     - 185.8
+     - 0.9
+     - +0.6
+   * - ``hclk``
+     - TT
+     - 128.9
+     - 129.4
+     - 129.8
+     - 0.9
+     - -0.5
+   * - ``hclk``
+     - FF
+     - 96.6
+     - 97.3
+     - 97.7
+     - 1.1
+     - -0.7
+
+At 1.2 GHz the peak workload draws @GRADE_POWER_DOC@ at TT, with the
+register files at the specification's 1.5 and 1.0 mW scaled by the clock
+rate to 1.70 and 1.14 mW, and the static drop from the bumps is
+@GRADE_IR_DOC@ (sign-off run @GRADE_IR_RUN@), against 2.4%.
+
+
 L2 crossbar
 ===========
 
@@ -252,7 +352,12 @@ Hand-off views
 
 ``make final`` builds the base layout and ``make nan-eco`` the ECO's, and
 ``make views`` then writes the views below from the ECO's routed database and
-checks them with ``make check-views``. Each
+checks them with ``make check-views``. It then writes the 1.2 GHz grade's
+views under the same names in ``build/vaf_1200/views`` from that grade's final
+layout (``make GRADE=vaf_1200 final``), with its GDS in
+``build/vaf_1200/gds/vaf.gds``, checks them in the same way, and holds the
+grade's abstract equal to the 943 ps grade's in size, outline, every pin's
+shapes and the obstructed layers (``checks/abstract_compare.py``). Each
 timing view is written in a session of its own, with one corner and one mode
 loaded, and from the SPEF that you receive.
 
@@ -319,3 +424,160 @@ netlist and SPEF, once in the layout timer and once in plain OpenSTA. The
 figures of that last check are listed in the run record of the views. A slow
 model passed off as the fast one, and the layout tool's own abstract of the
 bounding box, both fail it.
+
+
+Known limits
+============
+
+These limits of the evidence apply to release 1.2's layouts unless a grade
+is named. No check fails on them, and no sign-off item is pending.
+
+ECO masks
+---------
+
+The ECO keeps every cell and the masks of M8, M9, V7 and V8,
+which carry only the power grid. The change's sources, the rotator's
+output registers, are routed up to M7, and the router took the new nets and
+branches up to M7 in each of four trials, so the masks of M1 to M7 and V1 to
+V6 change (about 300 nets). Routing the changed nets alone in a session
+with every other net held, and splicing them back, was not tried.
+
+ECO cone
+--------
+
+The equivalence tool of ``tools/`` ends undecided on the base's
+netlist against the patched RTL and can't name the changed registers, so
+``make eco-cone`` takes the sign-off's equivalence check for the cone, whose
+list of unproved points must hold the eight registers alone. The tool
+proves the ECO's routed netlist equal to the patched RTL.
+
+Spares
+------
+
+The 275 spares were placed by the plan and none of the general
+groups or spare flip-flops has been used. The spare flip-flops stay X in
+simulation behind their tied clocks. Timing of a path through a spare
+beyond this ECO's was not looked at.
+
+Mutants
+-------
+
+Two of 50 drawn mutants survive the sign-off's draw, on the
+base and on the patched RTL alike. Neither
+changes a port while ``scan_en`` and ``scan_mode`` are low. The first clocks
+descriptor 0's stride staging register on the falling edge. ``make
+check-stride-edge`` builds that copy of the register file and proves every
+output equal to the original's at every step, from a common all-zero start
+with the clock gates' test enable low. The second takes INVALIDATE without
+the sequencer's open-vertex flag. ``make check-open-vertex`` proves that the
+sequence stage stays full while the flag is set, and that the invalidation
+is taken alike with or without the term, by induction on the sequencer from
+reset. The sign-off still counts both as survivors.
+
+Crossing
+--------
+
+The raw ``hresetn`` drives four flip-flops of the AHB slave, so
+that an address phase in the first cycle after the fabric reset is kept. The
+sign-off lists this crossing with its reason and doesn't verify it. ``make
+check-reset-release`` times the release at those flip-flops as an AHB input
+(0 to 1.1 ns after the mean ``hclk`` arrival): the least margin is +10.3 ps of
+hold at FF on final-6 and on nan-eco-3. The hand-off Liberty carries setup and hold arcs for
+``hresetn`` against ``hclk``, written with that window, so the top can check the
+release.
+
+Request queue rows
+------------------
+
+Synthesis warns that the request queue's row reads
+could pass the last of its seven rows. ``make check-request-rows`` proves by
+induction that the row pointers stay on rows 0 to 6, assuming that no more
+requests arrive than the queue's room allows. That assumption is checked by
+an assertion in bench runs only.
+
+Own checks
+----------
+
+The scan shift simulation and the four-state run of the
+final netlist are without delays. The netlist run leaves ``scan_out``
+unchecked, since there it is the last flip-flop of each chain, which has no
+reset.
+
+Estimates
+---------
+
+The register files have typical-only Liberty views, so
+timing, power and drop at their pins are estimates, derated 10%.
+
+Hand-off views
+--------------
+
+The written SDC gives the project's figures in the
+layout timer, to 0.05 ps at FF, now that it is written with SS and FF
+loaded together. Plain OpenSTA reads it with the netlist and SPEF and gives
+0.3 ps more setup slack at SS on nan-eco-3 (0.9 ps on final-5, 6.7 ps on
+final-4, from its delay calculation on one ``OA332x1`` arc). The abstract's pins carry no antenna
+figures, the ``mbist`` mode has no timing model, and the models leave out
+clock uncertainty and the exceptions that name ``-through`` or ``-to`` points.
+No top-level run has read the views.
+
+Flow figures on port paths
+--------------------------
+
+The ECO stage reads its constraints before
+the routed database has wires, so its port budgets count from a register
+chosen without them; on release 1.0 its final setup figure was 8.8 ps above
+what the same timer gives with the register chosen with the wires. The
+route stage now reads its constraints again on its global routes. The
+sign-off chooses with the wires and is the judge.
+
+Hold repair
+-----------
+
+Release 1.2's base holds 1,233 hold buffers (release 1.1:
+1,126), most of them on the fill stage's D pins behind ``fill_data``. On the
+first base with spares the route stage's setup repair mended 514 of these
+endpoints itself with 1,634 buffers, which put the power over its goal
+(28.619 mW, signoff-16), so the route stage now repairs hold first
+(``runs/spares.rst``). In release 1.1 about 800 of the buffers sat on these
+pins, and at the sign-off those pins kept 11 to 53 ps of hold at FF (median
+29 ps) where the route stage repaired to 7 ps, so the route stage sees these
+port paths well below the sign-off. The route stage's estimate was not
+changed in release 1.2.
+The cause (run hold-path-1): the global routes overestimate the clock
+wires' delay, more on the fill stage's deep gated branch than at the port
+budgets' reference register, so these paths read about 8 ps worse there
+than on extracted wires, and the sign-off's own reference register adds
+about 6 ps more. A closer clock-wire estimate at the route stage was not
+tried. Chains are reordered within themselves only, and
+1,577 links still join two leaves. The margins rest on two layouts
+(release 1.0's and hold-E's); final-5, measured after the release
+(correlation-3), lies within them, and on final-6 (correlation-4) the
+extracted wires' optimism near the worst reached 4.6 ps at FF, 0.6 ps over
+the ECO stage's 4 ps margin, at an endpoint with 14.5 ps to spare. The
+margin was not changed. One endpoint of hold-E fell 16 ps from
+its global-route figure once routed; the ECO's 4 ps repair mends such
+endpoints. ``runs/hold_recovery.rst`` lists what was not done.
+
+Dont-use list
+-------------
+
+Each bar carries its reason in ``flow/dont_use.tcl``. Two
+rest on a single run rather than on the cells: the x1p5 sizes (freed in
+hold-D, whose clock tree came out 300 buffers larger), and the 36 weak
+sizes without an x1 twin, which stay barred as synthesis bars them. Runs
+whose placement differed from release 1.0's built trees of 1,116 to 1,130
+buffers against 816, and the cause was not found. Release 1.2's base, whose
+spares moved cells by up to 1 um, built 790.
+
+Run time
+--------
+
+A whole sign-off run takes 40 minutes to an hour (41 minutes
+in signoff-11, 50 in signoff-14, 57 in signoff-17), most of it in the port
+audit of the ``clocks`` check, and ``make signoff`` runs three.
+
+LANES = 3
+---------
+
+``LANES`` = 3 is not built. Elaboration stops for any value above 2.

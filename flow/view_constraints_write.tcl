@@ -45,6 +45,78 @@ set input [open $::env(WRITE_SDC) r]
 set text [read $input]
 close $input
 set named [regsub -all {(set_driving_cell) -library \S+ } $text {\1 } text]
+
+# Take early and late clock arrivals of every register at both corners
+# The sign-off times each corner alone against the register whose midway
+# arrival lies nearest that corner's mean. The register chosen with both
+# corners loaded can have the same midway arrival and a wider early-to-late
+# spread: on the 1.2 GHz grade's layout its late arrival lay 0.87 ps after
+# the SS choice's, which moved every input path by as much. The reference
+# written is the register whose early and late arrivals lie nearest those of
+# each corner's own choice.
+proc register_arrivals {clock} {
+    set arrivals {}
+    set head "([get_name $clock] ^) r "
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+        foreach scene {slow fast} {
+            with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+                error "view constraints: no rising arrival at [get_full_name $pin] in $scene"
+            }
+            dict set arrivals [get_full_name $pin] $scene [list $early $late]
+        }
+    }
+    return $arrivals
+}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pattern [format {-clock \[get_clocks \{%s\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $name]
+    if {![regexp -- $pattern $text -> written]} continue
+    set arrivals [register_arrivals $clock]
+    set targets {}
+    foreach scene {slow fast} {
+        set total 0.0
+        dict for {pin times} $arrivals {
+            lassign [dict get $times $scene] early late
+            set total [expr {$total + ($early + $late) / 2.0}]
+        }
+        set mean [expr {$total / [dict size $arrivals]}]
+        set nearest ""
+        foreach pin [lsort [dict keys $arrivals]] {
+            lassign [dict get $arrivals $pin $scene] early late
+            set gap [expr {abs(($early + $late) / 2.0 - $mean)}]
+            if {$nearest eq "" || $gap < $nearest_gap} {
+                set nearest $pin
+                set nearest_gap $gap
+            }
+        }
+        dict set targets $scene [dict get $arrivals $nearest $scene]
+    }
+    set best ""
+    foreach pin [lsort [dict keys $arrivals]] {
+        set worst 0.0
+        foreach scene {slow fast} {
+            lassign [dict get $arrivals $pin $scene] early late
+            lassign [dict get $targets $scene] target_early target_late
+            set worst [expr {max($worst, abs($early - $target_early), abs($late - $target_late))}]
+        }
+        if {$best eq "" || $worst < $best_worst} {
+            set best $pin
+            set best_worst $worst
+        }
+    }
+    set old_reference "-reference_pin \[get_pins \{$written\}\]"
+    set count [expr {([string length $text] - [string length [string map [list $old_reference ""] $text]]) \
+        / [string length $old_reference]}]
+    set text [string map [list $old_reference "-reference_pin \[get_pins \{$best\}\]"] $text]
+    puts [format "views: %s reference %s, early and late within %.2f ps of each corner's own (was %s)" \
+        $name $best $best_worst $written]
+    if {!$count} { error "view constraints: no reference pin of $name replaced" }
+}
 set output [open $::env(WRITE_SDC) w]
 puts -nonewline $output $text
 close $output
