@@ -218,14 +218,17 @@ $(VIEWS_DIR)/vaf_SS.lib: $(VIEWS_DIR)/vaf.spef $(VIEWS_DIR)/func_view.sdc $(VIEW
 			RESULTS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$$library.log || exit 1; \
 	done
 
-# Constraints of each mode written by the timer, with the project's figures at both sign-off corners
-$(VIEWS_DIR)/sdc/func.sdc: $(VIEWS_DIR)/vaf.spef $(CONSTRAINTS) flow/libraries.tcl flow/view_parasitics.tcl \
+# Constraints of each mode written by the timer, one file for each sign-off corner, with the project's figures
+$(VIEWS_DIR)/sdc/func_SS.sdc: $(VIEWS_DIR)/vaf.spef $(CONSTRAINTS) flow/libraries.tcl flow/view_parasitics.tcl \
 		flow/view_constraints.tcl flow/view_constraints_write.tcl
 	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/timing
+	rm -f $(VIEWS_DIR)/sdc/func.sdc $(VIEWS_DIR)/sdc/mbist.sdc $(VIEWS_DIR)/sdc/scan_shift.sdc
 	for mode in $(VIEW_MODES); do \
-		MODE=$$mode SDC=$(SDC_DIR)/$$mode.sdc WRITE_SDC=$(VIEWS_DIR)/sdc/$$mode.sdc ECO_DIR=$(VIEW_LAYOUT) \
-			RESULTS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/view_constraints_write.tcl 2>&1 \
-			| tee $(VIEWS_DIR)/sdc/$${mode}_write.log || exit 1; \
+		for corner in SS FF; do \
+			CORNER=$$corner MODE=$$mode SDC=$(SDC_DIR)/$$mode.sdc WRITE_SDC=$(VIEWS_DIR)/sdc/$${mode}_$$corner.sdc \
+				ECO_DIR=$(VIEW_LAYOUT) RESULTS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/view_constraints_write.tcl 2>&1 \
+				| tee $(VIEWS_DIR)/sdc/$${mode}_$${corner}_write.log || exit 1; \
+		done; \
 		CORNER=SS MODE=$$mode SDC=$(SDC_DIR)/$$mode.sdc LABEL=project \
 			ECO_DIR=$(VIEW_LAYOUT) RESULTS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/view_constraints.tcl 2>&1 \
 			| tee $(VIEWS_DIR)/timing/$${mode}_SS_project.log || exit 1; \
@@ -233,7 +236,7 @@ $(VIEWS_DIR)/sdc/func.sdc: $(VIEWS_DIR)/vaf.spef $(CONSTRAINTS) flow/libraries.t
 			$(LAYOUT) flow/view_constraints.tcl 2>&1 | tee $(VIEWS_DIR)/timing/$${mode}_FF_project.log || exit 1; \
 	done
 
-views: $(VIEW_GDS) $(VIEWS_DIR)/vaf_SS.lib $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/sdc/func.sdc check-views
+views: $(VIEW_GDS) $(VIEWS_DIR)/vaf_SS.lib $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/sdc/func_SS.sdc check-views
 
 # Write and check the 1.2 GHz grade's views too, once the 943 ps grade's abstract is written
 ifeq ($(GRADE),)
@@ -247,7 +250,7 @@ grade-1200-views: patched
 VIEW_ARGUMENTS := --lef $(VIEWS_DIR)/vaf.lef --view TT $(VIEWS_DIR)/vaf_TT.lib --view SS $(VIEWS_DIR)/vaf_SS.lib \
 	--scan-view SS $(VIEWS_DIR)/vaf_scan_shift_SS.lib --scan-view FF $(VIEWS_DIR)/vaf_scan_shift_FF.lib
 
-check-views: $(VIEWS_DIR)/vaf_SS.lib $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/sdc/func.sdc $(VIEWS_DIR)/tech_overlap.lef
+check-views: $(VIEWS_DIR)/vaf_SS.lib $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/sdc/func_SS.sdc $(VIEWS_DIR)/tech_overlap.lef
 	python3 checks/views.py $(VIEW_ARGUMENTS) --view FF $(VIEWS_DIR)/vaf_FF.lib
 	sed 's/^library (vaf_SS)/library (vaf_FF)/' $(VIEWS_DIR)/vaf_SS.lib > $(VIEWS_DIR)/slow_as_fast.lib
 	python3 checks/views.py $(VIEW_ARGUMENTS) --view FF $(VIEWS_DIR)/slow_as_fast.lib > $(VIEWS_DIR)/slow_as_fast.log || true
@@ -261,14 +264,14 @@ check-views: $(VIEWS_DIR)/vaf_SS.lib $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/sdc/func.
 	@echo "views: the layout tool's bounding-box abstract fails, as it must"
 	TECH_LEF=$(VIEWS_DIR)/tech_overlap.lef ABSTRACT=$(VIEWS_DIR)/vaf.lef openroad -no_init -exit checks/abstract_read.tcl
 	for mode in $(VIEW_MODES); do for corner in SS FF; do \
-		CORNER=$$corner MODE=$$mode SDC=$(VIEWS_DIR)/sdc/$$mode.sdc LABEL=hand-off ECO_DIR=$(VIEW_LAYOUT) \
+		CORNER=$$corner MODE=$$mode SDC=$(VIEWS_DIR)/sdc/$${mode}_$$corner.sdc LABEL=hand-off ECO_DIR=$(VIEW_LAYOUT) \
 			RESULTS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/view_constraints.tcl 2>&1 \
 			| tee $(VIEWS_DIR)/timing/$${mode}_$${corner}_hand-off.log || exit 1; \
 		CORNER=$$corner MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -threads 4 -exit checks/sdc_replay.tcl \
 			> $(VIEWS_DIR)/timing/$${mode}_$${corner}_plain.log 2>&1 || exit 1; \
 		if grep -E "^\[(WARNING|ERROR) STA-" $(VIEWS_DIR)/timing/$${mode}_$${corner}_hand-off.log \
-			|| grep -E "^(Warning|Error).*$$mode\.sdc" $(VIEWS_DIR)/timing/$${mode}_$${corner}_plain.log; then \
-			echo "views: FAIL, a timer warns on sdc/$$mode.sdc"; exit 1; \
+			|| grep -E "^(Warning|Error).*$${mode}_$$corner\.sdc" $(VIEWS_DIR)/timing/$${mode}_$${corner}_plain.log; then \
+			echo "views: FAIL, a timer warns on sdc/$${mode}_$$corner.sdc"; exit 1; \
 		fi; \
 	done; done
 	python3 checks/views.py --timing $(VIEWS_DIR)/timing/*.log

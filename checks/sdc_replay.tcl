@@ -20,7 +20,7 @@ read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 read_verilog $views_dir/vaf.v
 link_design vaf
 read_spef $views_dir/vaf.spef
-read_sdc $views_dir/sdc/$mode.sdc
+read_sdc $views_dir/sdc/${mode}_$corner.sdc
 
 # Report the worst setup and hold
 puts [format "views timing: %s %s plain constraints setup %.2f ps hold %.2f ps" \
