@@ -44,7 +44,7 @@ same place at the top. Take every view of a grade from that grade's folder.
    * - 1.2 GHz
      - 833 ps
      - 2.5 ns, 10 ns
-     - g1200-5, ``signoff/vaf_1200.toml``
+     - g1200-7, ``signoff/vaf_1200.toml``
      - ``build/vaf_1200/views``
 
 The port budgets are the same absolute figures in both grades, because the
@@ -112,10 +112,10 @@ pin on its own mean.
      - 1.1
      - -0.7
 
-At 1.2 GHz the peak workload draws @GRADE_POWER_DOC@ at TT, with the
+At 1.2 GHz the peak workload draws 31.95 mW at TT, with the
 register files at the specification's 1.5 and 1.0 mW scaled by the clock
 rate to 1.70 and 1.14 mW, and the static drop from the bumps is
-@GRADE_IR_DOC@ (sign-off run @GRADE_IR_RUN@), against 2.4%.
+0.71% on VDD and on VSS (sign-off run signoff-20 on g1200-7), against 2.4%.
 
 
 L2 crossbar
@@ -209,7 +209,7 @@ scan port then has a 4 ns budget against ``clk`` (``ahb_`` ports against
 ``hclk``), counted from the mean clock arrival like the functional budgets.
 Time the scan ports in that mode with the scan shift models,
 ``vaf_scan_shift_SS.lib`` and ``vaf_scan_shift_FF.lib``, and the
-``scan_shift.sdc`` view. The functional models hold ``scan_en`` at 0 and
+``scan_shift_SS.sdc`` and ``scan_shift_FF.sdc`` views. The functional models hold ``scan_en`` at 0 and
 carry no arcs on the scan inputs, so they cannot stand in for them.
 
 Clock insertion
@@ -404,13 +404,19 @@ loaded, and from the SPEF that you receive.
      - ``views/vaf_scan_shift_SS.lib``, ``vaf_scan_shift_FF.lib``
      - the scan shift mode at the two sign-off corners, built in the same way.
    * - SDC
-     - ``views/sdc/func.sdc``, ``mbist.sdc``, ``scan_shift.sdc``
-     - the project's constraints of each mode, written out by the timer on the
-       final layout with SS and FF loaded together, as plain commands and
-       numbers. Each port budget is a number against its clock with
-       ``-reference_pin`` on the clock pin of the register nearest the mean
-       arrival at both corners, which your timer computes from the netlist
-       and SPEF at every corner.
+     - ``views/sdc/func_SS.sdc``, ``func_FF.sdc``, and the same for
+       ``mbist`` and ``scan_shift``
+     - the project's constraints of each mode at each sign-off corner,
+       written out by the timer on the final layout with that corner alone
+       loaded, as plain commands and numbers. Each port budget is a number
+       against its clock with ``-reference_pin`` on the clock pin of the
+       register nearest that corner's mean arrival, so read each corner's
+       file into that corner's analysis. One register can't stand for both
+       corners: the register nearest both corners' choices lies up to
+       1.95 ps off in its early or late arrival on release 1.2's layout, and
+       the register chosen with both corners loaded moved the 1.2 GHz
+       grade's worst setup path by 0.87 ps. Release 1.2 shipped one file
+       for each mode, written with both corners loaded.
    * - IR map
      - ``runs/ir_VDD.png``, ``ir_VSS.png``, ``ir_worst.csv``
      - the sign-off's static drop of each rail against the bump plan, drawn
@@ -512,11 +518,10 @@ timing, power and drop at their pins are estimates, derated 10%.
 Hand-off views
 --------------
 
-The written SDC gives the project's figures in the
-layout timer, to 0.05 ps at FF, now that it is written with SS and FF
-loaded together. Plain OpenSTA reads it with the netlist and SPEF and gives
-0.3 ps more setup slack at SS on nan-eco-3 (0.9 ps on final-5, 6.7 ps on
-final-4, from its delay calculation on one ``OA332x1`` arc). The abstract's pins carry no antenna
+The written SDC of each corner gives the project's figures in the layout
+timer (run views-9 on both grades). Plain OpenSTA reads it with the netlist
+and SPEF and gives setup slack up to 0.3 ps apart from the layout timer's at
+SS (6.7 ps on final-4, from its delay calculation on one ``OA332x1`` arc). The abstract's pins carry no antenna
 figures, the ``mbist`` mode has no timing model, and the models leave out
 clock uncertainty and the exceptions that name ``-through`` or ``-to`` points.
 No top-level run has read the views.

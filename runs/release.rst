@@ -2,6 +2,30 @@
 Releases
 ========
 
+Release 1.3
+===========
+
+Release 1.3 adds the 1.2 GHz grade (``grade_1200.rst``) beside release 1.2,
+which stays the shipped 943 ps grade. Its release run, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout with the three sign-offs, the
+grade's ``--release`` run and ``make views`` on that build, has not been made
+yet. What has been run:
+
+- repro-1 rebuilt release 1.2's base and ECO with release 1.3's scripts
+  (every stage now takes its folders from a build root). final-6's DEF and
+  netlist and nan-eco-3's DEF, netlist and spare map came out byte for byte
+  equal to the release run's, so ``vaf`` and ``vaf_eco`` are expected to
+  repeat release 1.2's figures. The base's synthesis netlist was also equal
+  byte for byte before the layout was rebuilt.
+- The grade's whole sign-off on the working build, signoff-20 with ``--record``, which passed (``grade_1200.rst``).
+- ``.ci/run`` from a clean clone of 6941b4d, with an empty home and the lock
+  folder beside it, passed in 14.2 minutes (16:33:46 to 16:47:58), against
+  release 1.2's 17.6 minutes, while the machine also rebuilt a layout. Both
+  grades' synthesis and placement ran side by side, then both grades'
+  placed-design checks, placed-netlist equivalence (22 s each), early
+  sign-off and floorplan check side by side. CI runs no bench of the grade;
+  the grade's bench is the patched copy's at 833 ps, which the sign-off runs.
+
 Release 1.2
 ===========
 

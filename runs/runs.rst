@@ -606,3 +606,174 @@ without taps, fill and decap.
      -
      - 8,682
      - ``hold_recovery.rst``
+   * - g1200-1
+     - 1.2 GHz grade trial: patched copy synthesized for 833 ps, release 1.2's scripts, box grown to 174.96 um; placement
+     - -101.5
+     - -4,973
+     -
+     -
+     -
+     -
+     - ``grade_1200.rst``
+   * - g1200-2
+     - g1200-1 with setup repair at high effort; placement
+     - -66.2
+     - -925
+     -
+     -
+     -
+     -
+     - ``grade_1200.rst``
+   * - g1200-3
+     - g1200-2 with synthesis timing the ports against the registers' clock; full flow on the grown box
+     - +23.7 (flow)
+     - 0
+     - +5.5 (flow)
+     - 0
+     - 0
+     -
+     - ``grade_1200.rst``
+   * - g1200-4
+     - g1200-3 with the highest synthesis effort; placement, stopped when the grown box was found
+     - +21.8
+     - 0
+     -
+     -
+     -
+     -
+     - ``grade_1200.rst``
+   * - g1200-5
+     - g1200-3's settings with the box held at final-6's 174.15 um; full flow
+     - +9.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,137
+     - ``grade_1200.rst``
+   * - g1200-6
+     - g1200-4's synthesis on the held box; full flow
+     - -6.6 (flow)
+     - -6.6
+     - +5.2 (flow)
+     - 0
+     - 0
+     -
+     - ``grade_1200.rst``
+   * - signoff-19
+     - whole sign-off of g1200-5: every check passed but power, ir and goals (workload named without its period) and record (no row yet)
+     - +9.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,137
+     - ``grade_1200.rst``
+   * - power-g1200-5
+     - ``--only power,ir`` on g1200-5 with the workload named as run: 31.95 mW, drop 0.71% on each rail
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``grade_1200.rst``
+   * - clock-figures-6
+     - clock insertion of g1200-5 at SS, TT and FF: clk mean 354.4 ps at SS (final-6, same run of the check: 336.5 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``integration.rst`` (doc)
+   * - correlation-5
+     - hold slack of g1200-5 under each stage's parasitics against signoff-19: FF global routes 7.2 ps, extracted 4.2 ps
+     -
+     -
+     - +5.1
+     -
+     -
+     -
+     - ``grade_1200.rst``
+   * - census-11
+     - hold census of g1200-5: failed on a repair round taken back, then 1,343 hold buffers
+     -
+     -
+     - +4.8 (flow)
+     -
+     -
+     - 9,137
+     - ``grade_1200.rst``
+   * - repro-1
+     - release 1.2's base and ECO rebuilt with release 1.3's scripts: final-6 and nan-eco-3 byte for byte the same
+     - +30.8 (flow)
+     - 0
+     - +4.5 (flow)
+     -
+     -
+     - 8,682
+     - ``release.rst``
+   * - g1200-7
+     - g1200-5 with the grade's hold margins of 8 and 5 ps; full flow
+     - +9.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 9,140
+     - ``grade_1200.rst``
+   * - signoff-20
+     - whole sign-off of g1200-7 with ``--record``: SIGNOFF PASS, ``frozen`` passed, 31.95 mW, drop 0.71%
+     - +9.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 9,140
+     - ``grade_1200.rst``
+   * - census-12
+     - hold census of g1200-7 with signoff-20's power: 1,395 hold buffers (55 clock tree, 1,337 route, 3 ECO)
+     -
+     -
+     - +5.5 (flow)
+     -
+     -
+     - 9,140
+     - ``grade_1200.rst``
+   * - correlation-6
+     - hold slack of g1200-7 against signoff-20: FF global routes 6.7 ps, extracted 4.1 ps, within the 8 and 5 ps margins
+     -
+     -
+     - +5.7
+     -
+     -
+     -
+     - ``grade_1200.rst``
+   * - clock-figures-7
+     - clock insertion of g1200-7: clk mean 354.1 ps at SS, 255.9 at TT, 199.0 at FF
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``integration.rst`` (doc)
+   * - views-6
+     - views of both grades with one SDC a mode: the grade's check-views failed, the hand-off SDC moving SS setup by 0.88 ps
+     - +11.4
+     - 0
+     - +5.5
+     -
+     -
+     -
+     - ``grade_1200.rst``
+   * - views-9
+     - views of both grades with one SDC a mode and corner: check-views passed on both, the grade's abstract equal to the 943 ps grade's
+     - +11.4
+     - 0
+     - +5.5
+     -
+     -
+     -
+     - ``grade_1200.rst``
