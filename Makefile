@@ -139,6 +139,10 @@ $(ROOT)/eco/final.png: $(ROOT)/eco/final.odb flow/picture.tcl
 runs/layout.png: build/nan_eco/final.odb flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py build/nan_eco/final.def $@ build/nan_eco/spare_map.tsv
 
+# Floorplan picture of the 1.2 GHz grade's layout, committed
+runs/layout_1200.png: build/vaf_1200/eco/final.odb flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py build/vaf_1200/eco/final.def $@
+
 # The ECO's spare map for the run record, committed
 runs/nan_eco_spares.tsv: build/nan_eco/final.odb
 	cp build/nan_eco/spare_map.tsv $@

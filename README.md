@@ -12,6 +12,8 @@ and 833 ps (1.2 GHz) on `clk`.
 
 ![Floorplan of release 1.2's layout, run nan-eco-3 on final-6, with the spare cells and the ones that the ECO used](runs/layout.png)
 
+![Floorplan of the 1.2 GHz grade's layout, run g1200-7, with the same outline, pins, macros and spare plan](runs/layout_1200.png)
+
 **Release 1.3** adds the 1.2 GHz grade (`runs/grade_1200.rst`). It is not yet
 released: its release run, `make signoff` from a clean checkout with the three
 sign-offs, has not been made. The grade's figures below come from the working
