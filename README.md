@@ -17,8 +17,11 @@ and 833 ps (1.2 GHz) on `clk`.
 **Release 1.3** adds the 1.2 GHz grade (`runs/grade_1200.rst`). It is not yet
 released: its release run, `make signoff` from a clean checkout with the three
 sign-offs, has not been made. The grade's figures below come from the working
-build at commit 616d181 (layout g1200-7, sign-off run signoff-20), and
-the 943 ps grade's from release 1.2's release run.
+build (layout g1200-7, built at commit 616d181, sign-off run signoff-20);
+the later commits change no script that builds a layout. The 943 ps grade's
+figures come from release 1.2's release run. In release 1.3 the hand-off
+constraints of both grades are one file a mode and corner
+(`doc/integration.rst`).
 
 **Release 1.2** (commit 8a8363d) is the 943 ps grade as shipped: the base
 layout final-6 with 275 spare cells, and the FLOAT16 NaN quieting ECO on them
@@ -91,7 +94,8 @@ builds and checks the 1.2 GHz grade under `build/vaf_1200` with its settings
 
 - Release 1.3's release run: `make signoff SIGNOFF_ARGS=--record` from a clean checkout with all three sign-offs, the grade's `--release` run and `make views` on that build ([runs/release.rst](runs/release.rst)).
 - The grade's clock tree, placement and useful-skew levers were not needed and not tried; its insertion at SS rose from 336.4 to 354.0 ps ([runs/grade_1200.rst](runs/grade_1200.rst)).
+- At high effort the grade's clock tree stage repairs some hold itself (55 buffers on g1200-7), which release 1.2's never did ([runs/grade_1200.rst](runs/grade_1200.rst)).
 - ECO masks M1 to M7 change, spare buffers and flip-flops are untried, and the equivalence tool can't localize the cone ([runs/nan_eco.rst](runs/nan_eco.rst)).
 - Hold repair margins rest on few layouts, and the route stage over-repairs `fill_data` from its clock-wire estimate ([runs/hold_recovery.rst](runs/hold_recovery.rst)).
-- Two of 50 mutants survive the sign-off's draw; proofs cover both ([doc/integration.rst](doc/integration.rst)).
+- Two of 50 mutants survive the sign-off's draw, which still counts them; `make check-stride-edge` and `make check-open-vertex` prove the properties that they would break ([doc/integration.rst](doc/integration.rst)).
 - Zero-delay scan and netlist simulation, typical-only register-file views, no antenna figures on the abstract, no `mbist` timing model, and `LANES` = 3 not built ([doc/integration.rst](doc/integration.rst)).
