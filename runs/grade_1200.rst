@@ -227,9 +227,10 @@ rail. ``record`` failed, since the table had no row for the grade yet.
 
 The extracted column comes from ``make GRADE=vaf_1200 path-classes`` with
 signoff-19's SPEF at SS, in the layout timer. It reads the fill port's class
-7 ps under the sign-off's +9.7 ps, because the layout timer picks the port
-budgets' reference register before it reads the wires (see the known limits
-in ``doc/integration.rst``). The ``mbist`` mode has the same classes and
+7 ps under the sign-off's +9.7 ps. The difference was not traced. The script
+reads the constraints before the wires, so its port budgets count from a
+register chosen without them, which the known limits in
+``doc/integration.rst`` name as one cause of such a difference. The ``mbist`` mode has the same classes and
 figures, and in it the MBIST controller's own paths keep +67.7 ps.
 
 .. list-table:: Grade figures against release 1.2's base
@@ -306,6 +307,12 @@ rows of ``runs/signoff.csv``::
     PASS  goals        5 of 5 items passed, 0 s
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS vaf_1200: 30 passed; not applicable: antenna, levels, faults, record
+
+signoff-21 ran the whole sign-off of g1200-7 once more with ``--release``,
+which allows nothing open, and compared its figures with signoff-20's rows::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaf_1200: 31 passed; not applicable: antenna, levels, faults
 
 Its goals: cell area 9,139.8 um2 (at most 9,550), power 31.954 mW (at most
 34.0), two attributes per cycle, a resident-line latency of 14 cycles, and the

@@ -17,7 +17,9 @@ yet. What has been run:
   equal to the release run's, so ``vaf`` and ``vaf_eco`` are expected to
   repeat release 1.2's figures. The base's synthesis netlist was also equal
   byte for byte before the layout was rebuilt.
-- The grade's whole sign-off on the working build, signoff-20 with ``--record``, which passed (``grade_1200.rst``).
+- The grade's whole sign-off on the working build, signoff-20 with
+  ``--record``, and signoff-21 with ``--release``, which compared its
+  figures with signoff-20's rows. Both passed (``grade_1200.rst``).
 - ``.ci/run`` from a clean clone of 6941b4d, with an empty home and the lock
   folder beside it, passed in 14.2 minutes (16:33:46 to 16:47:58), against
   release 1.2's 17.6 minutes, while the machine also rebuilt a layout. Both
@@ -25,6 +27,10 @@ yet. What has been run:
   placed-design checks, placed-netlist equivalence (22 s each), early
   sign-off and floorplan check side by side. CI runs no bench of the grade;
   the grade's bench is the patched copy's at 833 ps, which the sign-off runs.
+  A second run, from a clean clone of e1cb6d6 (the per-corner hand-off
+  constraints and the census change in), passed in 25.1 minutes (18:01:18 to
+  18:26:23) while the machine also ran the grade's ``--release`` sign-off
+  with a load of about 20 on its 15 cores.
 
 Release 1.2
 ===========

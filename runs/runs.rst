@@ -777,3 +777,21 @@ without taps, fill and decap.
      -
      -
      - ``grade_1200.rst``
+   * - signoff-21
+     - whole sign-off of g1200-7 with ``--release``: SIGNOFF PASS, ``record`` compared with signoff-20's rows
+     - +9.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 9,140
+     - ``grade_1200.rst``
+   * - ci-13
+     - ``.ci/run`` from clean clones of 6941b4d (14.2 minutes) and e1cb6d6 (25.1 minutes beside signoff-21), both grades side by side
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``

@@ -16,7 +16,8 @@ and 833 ps (1.2 GHz) on `clk`.
 
 **Release 1.3** adds the 1.2 GHz grade (`runs/grade_1200.rst`). It is not yet
 released: its release run, `make signoff` from a clean checkout with the three
-sign-offs, has not been made. The grade's figures below come from the working
+sign-offs, has not been made. The grade's own sign-off passed on the working
+build, also with `--release`. The grade's figures below come from the working
 build (layout g1200-7, built at commit 616d181, sign-off run signoff-20);
 the later commits change no script that builds a layout. The 943 ps grade's
 figures come from release 1.2's release run. In release 1.3 the hand-off
@@ -33,7 +34,7 @@ each release's runs.
 
 | Target (specification, or the project's goal) | 1.2 GHz grade (g1200-7) | Release 1.2 ECO (nan-eco-3) | Release 1.2 base (final-6) | Check |
 |---|---|---|---|---|
-| Sign-off with the lock | SIGNOFF PASS, `frozen` passed (signoff-20) | SIGNOFF PASS, `frozen` passed (signoff-18) | SIGNOFF PASS (signoff-17) | all |
+| Sign-off with the lock | SIGNOFF PASS, `frozen` passed (signoff-20), and with `--release` (signoff-21) | SIGNOFF PASS, `frozen` passed (signoff-18) | SIGNOFF PASS (signoff-17) | all |
 | Function | the base RTL with the patch in `eco/` | the base RTL with the patch | the base RTL | equiv, bench |
 | `clk` period, uncertainty 28 ps setup and 8 ps hold | 833 ps | 943 ps | 943 ps | sdc |
 | Setup at SS, 5% OCV, every mode | +9.8 ps in func and mbist, +595 ps in scan_shift | +38.7 ps | +38.7 ps | slack |
@@ -92,7 +93,7 @@ builds and checks the 1.2 GHz grade under `build/vaf_1200` with its settings
 
 ## Open
 
-- Release 1.3's release run: `make signoff SIGNOFF_ARGS=--record` from a clean checkout with all three sign-offs, the grade's `--release` run and `make views` on that build ([runs/release.rst](runs/release.rst)).
+- Release 1.3's release run: `make signoff SIGNOFF_ARGS=--record` from a clean checkout with all three sign-offs, and `make views` on that build ([runs/release.rst](runs/release.rst)).
 - The grade's clock tree, placement and useful-skew levers were not needed and not tried; its insertion at SS rose from 336.4 to 354.0 ps ([runs/grade_1200.rst](runs/grade_1200.rst)).
 - At high effort the grade's clock tree stage repairs some hold itself (55 buffers on g1200-7), which release 1.2's never did ([runs/grade_1200.rst](runs/grade_1200.rst)).
 - ECO masks M1 to M7 change, spare buffers and flip-flops are untried, and the equivalence tool can't localize the cone ([runs/nan_eco.rst](runs/nan_eco.rst)).
