@@ -506,7 +506,8 @@ R18. Runs are named as in the run table of ``runs/runs.rst``.
        builds.
      - moderate
      - The edits add variables with release 1.2's values as defaults.
-     - ``record`` of ``vaf`` and ``vaf_eco`` in the release run
+     - repro-1 (final-6 and nan-eco-3 byte for byte), and ``record`` of
+       ``vaf`` and ``vaf_eco`` in the release run
    * - R6
      - Output budgets measured from the clock port would leave the shader
        port short by about 23 ps at 341 ps of insertion.
@@ -545,7 +546,7 @@ R18. Runs are named as in the run table of ``runs/runs.rst``.
        optimism.
      - moderate
      - The grade measures its own correlation and sets its margins from it.
-     - ``make GRADE=vaf_1200 hold-correlation``
+     - correlation-5 (margins 8 and 5 ps) and correlation-6
    * - R12
      - A coarse time step could round the bench's half period.
      - minor
@@ -556,13 +557,13 @@ R18. Runs are named as in the run table of ``runs/runs.rst``.
      - moderate
      - Both flows run side by side; the time is recorded against 17.6
        minutes.
-     - CI time in ``runs/release.rst``
+     - ci-13: 14.2 minutes, 25.1 beside a sign-off
    * - R14
      - The views of two grades would share one folder.
      - serious
      - ``VIEWS_DIR`` is per grade; ``make views`` and ``make check-views``
        run on both.
-     - ``make views``
+     - views-9
    * - R15
      - A miss at 833 ps had no path to release.
      - minor
@@ -578,8 +579,11 @@ R18. Runs are named as in the run table of ``runs/runs.rst``.
      - Pins that depend on the netlist would move only to be caught at
        sign-off.
      - minor
-     - The grade's floorplan is compared with final-6 at the trial.
-     - ``frozen`` of the grade's early sign-off
+     - The grade's floorplan is compared with final-6. The trial's was not:
+       its box had grown, which was found at g1200-4 and mended by
+       ``die_box``.
+     - the floorplan DEFs of g1200-6 and g1200-7 against final-6's;
+       ``frozen`` of signoff-20
    * - R18
      - Records and documents of the release were not in the plan.
      - minor
