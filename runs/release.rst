@@ -17,6 +17,11 @@ yet. What has been run:
   equal to the release run's, so ``vaf`` and ``vaf_eco`` are expected to
   repeat release 1.2's figures. The base's synthesis netlist was also equal
   byte for byte before the layout was rebuilt.
+- signoff-22, the whole sign-off of ``vaf`` on the working build with
+  release 1.3's scripts and the rebuilt final-6, passed and compared its
+  figures with release 1.2's rows without re-recording them
+  (``PASS  record       19 of 19 items passed``). ``vaf_eco`` was not
+  signed off again in this way.
 - The grade's whole sign-off on the working build, signoff-20 with
   ``--record``, and signoff-21 with ``--release``, which compared its
   figures with signoff-20's rows. Both passed (``grade_1200.rst``).

@@ -795,3 +795,12 @@ without taps, fill and decap.
      -
      -
      - ``release.rst``
+   * - signoff-22
+     - whole sign-off of ``vaf`` (final-6 rebuilt with release 1.3's scripts): SIGNOFF PASS, ``record`` compared with release 1.2's rows
+     - +38.7
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 8,682
+     - ``release.rst``
