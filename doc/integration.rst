@@ -524,7 +524,13 @@ and SPEF and gives setup slack up to 0.3 ps apart from the layout timer's at
 SS (6.7 ps on final-4, from its delay calculation on one ``OA332x1`` arc). The abstract's pins carry no antenna
 figures, the ``mbist`` mode has no timing model, and the models leave out
 clock uncertainty and the exceptions that name ``-through`` or ``-to`` points.
-No top-level run has read the views.
+No top-level run has read the views, and the block has not been timed flat
+inside a top. The least hold slack at FF inside the block is +4.1 ps on
+final-6, +4.3 ps on nan-eco-3 and +5.7 ps on the 1.2 GHz grade's g1200-7
+(signoff-17, signoff-18, signoff-20). Flat timing at a top sees the
+top's wires and drivers at the block's edge and may read these paths a
+few picoseconds worse than the block's own sign-off, so a top should time
+the block's hold paths flat at FF once.
 
 Flow figures on port paths
 --------------------------

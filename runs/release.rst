@@ -6,22 +6,145 @@ Release 1.3
 ===========
 
 Release 1.3 adds the 1.2 GHz grade (``grade_1200.rst``) beside release 1.2,
-which stays the shipped 943 ps grade. Its release run, ``make signoff
-SIGNOFF_ARGS=--record`` from a clean checkout with the three sign-offs, the
-grade's ``--release`` run and ``make views`` on that build, has not been made
-yet. What has been run:
+which stays the shipped 943 ps grade. Release 1.3 is the commit that adds
+this record. It differs from a6abb65, on which the release run ran, only in
+documents and run records, none of them read by the layout, the sign-off or
+the views.
+
+The release run
+---------------
+
+The release run checked a6abb65 from a clean clone, with an empty
+``build/`` (a new folder) and the lock folder beside it, by ``make -j2
+signoff SIGNOFF_ARGS=--record``. It rebuilt release 1.2's base and ECO and
+the grade from synthesis to GDS, and ran the base's whole sign-off
+(signoff-23) and its own checks with the hold census (census-13), the cone
+(cone-3), the ECO's whole sign-off (signoff-24), its own checks
+(census-14) and the ECO's equivalence, then the grade's whole sign-off with
+``--record`` (signoff-25), its own checks (census-15) and the grade's
+equivalence. It took 177.3 minutes (20:19:34 to 23:16:49 by the machine's
+clock): 11.7 minutes for the three layouts side by side, 55.5 minutes for
+signoff-23, 56.2 for signoff-24 and 47.7 for signoff-25, and the rest in
+the own checks, the cone and the equivalence proofs.
+
+- The three layouts equal the working build's (run repro-2): the final DEF
+  and netlist of final-6, nan-eco-3 and g1200-7 byte for byte, nan-eco-3's
+  spare map byte for byte, and the three GDS files equal as layouts
+  (KLayout's layout comparison). The base's GDS file differs from the
+  working build's only in the time stamps of its library and 283 structure
+  records; the other two files were compared as layouts only.
+- signoff-23 and signoff-24 compared their figures with release 1.2's rows
+  (``PASS  record       19 of 19 items passed``) and gave release 1.2's
+  figures to the last digit. Their rows were not re-recorded.
+- signoff-25 wrote the grade's 17 rows of ``runs/signoff.csv``, and they came
+  out equal to signoff-20's, so the committed file did not change.
+- signoff-26, the grade's whole sign-off with ``--release`` on the same
+  build (23:28:11 to 00:30:29, 62.3 minutes beside the views), allowed
+  nothing open and compared the grade's figures with signoff-25's rows.
+- ``make views`` on that build (views-10, 23:28:11 to 23:52:56, beside
+  signoff-26) wrote both grades' views and passed ``make check-views`` on
+  both, the grade's abstract equal to the 943 ps grade's (``abstract
+  compare: PASS``). Its abstracts, Liberty views, parasitics and the hand-off
+  constraints that were compared came out byte for byte the working build's
+  (views-9).
+
+Verdicts
+--------
+
+The base, signoff-23::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        54 of 54 items passed, 458 s
+    PASS  equiv        6 of 6 items passed, 703 s
+    PASS  gatesim      24 of 24 items passed, 1196 s
+    PASS  power        4 of 4 items passed, 1346 s
+    PASS  clocks       24 of 24 items passed, 3326 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaf: 30 passed; not applicable: frozen, antenna, levels, faults
+    hold census: 1233 hold buffers, within the release's 2500
+    own checks: every check passed
+
+The ECO, signoff-24, and the cone and equivalence around it::
+
+    cone: PASS, exactly the 8 payload registers of mantissa bit 22 differ
+    cone: a register that differs outside the change fails, as it must
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       10 of 10 items passed, 412 s
+    PASS  slack        54 of 54 items passed, 415 s
+    PASS  equiv        6 of 6 items passed, 477 s
+    PASS  gatesim      24 of 24 items passed, 974 s
+    PASS  power        4 of 4 items passed, 1227 s
+    PASS  clocks       24 of 24 items passed, 3365 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaf_eco: 31 passed; not applicable: antenna, levels, faults
+    hold census: 1233 hold buffers, within the release's 2500
+    own checks: every check passed
+    equivalence: PASS: build/nan_eco/final.v is equivalent to the RTL (17 s)
+
+The grade, signoff-25::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       8 of 8 items passed, 331 s
+    PASS  equiv        6 of 6 items passed, 364 s
+    PASS  slack        54 of 54 items passed, 377 s
+    PASS  gatesim      24 of 24 items passed, 899 s
+    PASS  power        4 of 4 items passed, 1124 s
+    PASS  clocks       24 of 24 items passed, 2860 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vaf_1200: 30 passed; not applicable: antenna, levels, faults, record
+    slvt share: PASS, 9.34% SLVT, limit 35%
+    hold census: 1395 hold buffers, within the release's 2500
+    own checks: every check passed
+    equivalence: PASS: build/vaf_1200/eco/final.v is equivalent to the RTL (24 s)
+
+The grade with ``--release``, signoff-26::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       8 of 8 items passed, 473 s
+    PASS  slack        54 of 54 items passed, 505 s
+    PASS  power        4 of 4 items passed, 1245 s
+    PASS  clocks       24 of 24 items passed, 3718 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaf_1200: 31 passed; not applicable: antenna, levels, faults
+
+Figures
+-------
+
+The base gave setup +38.7 ps at SS, hold +22.1 ps at SS and +4.1 ps at FF,
+8,681.8 um² of cells, 28.03 mW and 0.556% of drop; the ECO +38.7, +22.4 and
++4.3 ps, the same area, 28.05 mW and 0.556%. Their own checks gave 3.55%
+SLVT, 0.56% (3.89 mV) and 0.55% (3.83 mV, ECO 3.84 mV) of drop in the drop
+map, all 16 chains shifted, the fabric reset's release passing at SS and FF
+and 1,233 hold buffers each: release 1.2's figures.
+
+The grade gave setup +9.8 ps at SS in ``func`` and ``mbist`` and +595.3 ps
+in ``scan_shift``, hold +20.7 ps at SS and +5.7 ps at FF, 9,139.8 um² of
+58,646 cells (goal 9,550), 31.95 mW (goal 34.0), 0.71% (5.00 mV) and 0.71%
+(4.97 mV) of drop, 9.34% SLVT, 1,395 hold buffers, a clock latency of 353.8 ps at
+SS in the sign-off's figures and port registers within 15.3 ps of the mean
+arrival, all 16 chains
+shifted, and the fabric reset's release passing with +4.6 ps of hold at FF
+at its least: g1200-7's figures (signoff-20).
+
+Before the release run
+----------------------
+
+These runs were made on the working build or on clean clones before the
+release run:
 
 - repro-1 rebuilt release 1.2's base and ECO with release 1.3's scripts
   (every stage now takes its folders from a build root). final-6's DEF and
   netlist and nan-eco-3's DEF, netlist and spare map came out byte for byte
-  equal to the release run's, so ``vaf`` and ``vaf_eco`` are expected to
-  repeat release 1.2's figures. The base's synthesis netlist was also equal
-  byte for byte before the layout was rebuilt.
+  equal to those of release 1.2's release run. The base's synthesis netlist
+  was also equal byte for byte before the layout was rebuilt.
 - signoff-22, the whole sign-off of ``vaf`` on the working build with
   release 1.3's scripts and the rebuilt final-6, passed and compared its
   figures with release 1.2's rows without re-recording them
-  (``PASS  record       19 of 19 items passed``). ``vaf_eco`` was not
-  signed off again in this way.
+  (``PASS  record       19 of 19 items passed``).
 - The grade's whole sign-off on the working build, signoff-20 with
   ``--record``, and signoff-21 with ``--release``, which compared its
   figures with signoff-20's rows. Both passed (``grade_1200.rst``).
@@ -35,7 +158,8 @@ yet. What has been run:
   A second run, from a clean clone of e1cb6d6 (the per-corner hand-off
   constraints and the census change in), passed in 25.1 minutes (18:01:18 to
   18:26:23) while the machine also ran the grade's ``--release`` sign-off
-  with a load of about 20 on its 15 cores.
+  with a load of about 20 on its 15 cores. The commits from e1cb6d6 to the
+  release change only documents and run records.
 
 Release 1.2
 ===========

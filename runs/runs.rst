@@ -804,3 +804,93 @@ without taps, fill and decap.
      - 0
      - 8,682
      - ``release.rst``
+   * - repro-2
+     - release 1.3's release run from a clean clone of a6abb65: final-6, nan-eco-3 and g1200-7 rebuilt, final DEFs and netlists byte for byte the working build's, GDS files equal as layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``
+   * - signoff-23
+     - release 1.3's base in the release run, rebuilt final-6: SIGNOFF PASS, ``record`` compared with release 1.2's rows
+     - +38.7
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 8,682
+     - ``release.rst``
+   * - census-13
+     - hold census of final-6 in signoff-23's own checks: 1,233 hold buffers
+     -
+     -
+     - +4.5 (flow)
+     -
+     -
+     - 8,682
+     - ``release.rst``
+   * - cone-3
+     - the change's cone on final-6 in the release run: the 8 payload registers
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``
+   * - signoff-24
+     - release 1.2's ECO in the same run, rebuilt nan-eco-3: SIGNOFF PASS with ``frozen``, ``record`` compared with release 1.2's rows
+     - +38.7
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 8,682
+     - ``release.rst``
+   * - census-14
+     - hold census of nan-eco-3 in signoff-24's own checks: 1,233 hold buffers
+     -
+     -
+     - +4.5 (flow)
+     -
+     -
+     - 8,682
+     - ``release.rst``
+   * - signoff-25
+     - the 1.2 GHz grade in the same run, rebuilt g1200-7, with ``--record``: SIGNOFF PASS with ``frozen``, rows equal to signoff-20's
+     - +9.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 9,140
+     - ``release.rst``
+   * - census-15
+     - hold census of g1200-7 in signoff-25's own checks: 1,395 hold buffers
+     -
+     -
+     - +5.9 (flow)
+     -
+     -
+     - 9,140
+     - ``release.rst``
+   * - signoff-26
+     - the grade's whole sign-off with ``--release`` on the release run's build: SIGNOFF PASS, ``record`` compared with signoff-25's rows
+     - +9.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 9,140
+     - ``release.rst``
+   * - views-10
+     - views of both grades on the release run's build: check-views passed on both, the compared files equal to views-9's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``

@@ -14,15 +14,17 @@ and 833 ps (1.2 GHz) on `clk`.
 
 ![Floorplan of the 1.2 GHz grade's layout, run g1200-7, with the same outline, pins, macros and spare plan](runs/layout_1200.png)
 
-**Release 1.3** adds the 1.2 GHz grade (`runs/grade_1200.rst`). It is not yet
-released: its release run, `make signoff` from a clean checkout with the three
-sign-offs, has not been made. The grade's own sign-off passed on the working
-build, also with `--release`. The grade's figures below come from the working
-build (layout g1200-7, built at commit 616d181, sign-off run signoff-20);
-the later commits change no script that builds a layout. The 943 ps grade's
-figures come from release 1.2's release run. In release 1.3 the hand-off
-constraints of both grades are one file a mode and corner
-(`doc/integration.rst`).
+**Release 1.3** adds the 1.2 GHz grade (`runs/grade_1200.rst`). Its release
+run, `make signoff` from a clean checkout of commit a6abb65, rebuilt all three
+layouts and gave SIGNOFF PASS for the base (signoff-23), the ECO (signoff-24)
+and the grade (signoff-25, and with `--release` signoff-26), with the lock
+compared and every own check passing; `make views` then wrote and checked
+both grades' views (views-10, `runs/release.rst`). The release commit adds
+only the run records and documents to a6abb65. Every figure below comes from
+that run: its layouts are the working build's g1200-7, final-6 and nan-eco-3
+byte for byte, and its figures those of signoff-20, signoff-17 and
+signoff-18 to the last digit. In release 1.3 the hand-off constraints of both
+grades are one file a mode and corner (`doc/integration.rst`).
 
 **Release 1.2** (commit 8a8363d) is the 943 ps grade as shipped: the base
 layout final-6 with 275 spare cells, and the FLOAT16 NaN quieting ECO on them
@@ -34,7 +36,7 @@ each release's runs.
 
 | Target (specification, or the project's goal) | 1.2 GHz grade (g1200-7) | Release 1.2 ECO (nan-eco-3) | Release 1.2 base (final-6) | Check |
 |---|---|---|---|---|
-| Sign-off with the lock | SIGNOFF PASS, `frozen` passed (signoff-20), and with `--release` (signoff-21) | SIGNOFF PASS, `frozen` passed (signoff-18) | SIGNOFF PASS (signoff-17) | all |
+| Sign-off with the lock | SIGNOFF PASS, `frozen` passed (signoff-25), and with `--release` (signoff-26) | SIGNOFF PASS, `frozen` passed (signoff-24) | SIGNOFF PASS (signoff-23) | all |
 | Function | the base RTL with the patch in `eco/` | the base RTL with the patch | the base RTL | equiv, bench |
 | `clk` period, uncertainty 28 ps setup and 8 ps hold | 833 ps | 943 ps | 943 ps | sdc |
 | Setup at SS, 5% OCV, every mode | +9.8 ps in func and mbist, +595 ps in scan_shift | +38.7 ps | +38.7 ps | slack |
@@ -93,10 +95,10 @@ builds and checks the 1.2 GHz grade under `build/vaf_1200` with its settings
 
 ## Open
 
-- Release 1.3's release run: `make signoff SIGNOFF_ARGS=--record` from a clean checkout with all three sign-offs, and `make views` on that build ([runs/release.rst](runs/release.rst)).
 - The grade's clock tree, placement and useful-skew levers were not needed and not tried; its insertion at SS rose from 336.4 to 354.0 ps ([runs/grade_1200.rst](runs/grade_1200.rst)).
 - At high effort the grade's clock tree stage repairs some hold itself (55 buffers on g1200-7), which release 1.2's never did ([runs/grade_1200.rst](runs/grade_1200.rst)).
 - ECO masks M1 to M7 change, spare buffers and flip-flops are untried, and the equivalence tool can't localize the cone ([runs/nan_eco.rst](runs/nan_eco.rst)).
 - Hold repair margins rest on few layouts, and the route stage over-repairs `fill_data` from its clock-wire estimate ([runs/hold_recovery.rst](runs/hold_recovery.rst)).
 - Two of 50 mutants survive the sign-off's draw, which still counts them; `make check-stride-edge` and `make check-open-vertex` prove the properties that they would break ([doc/integration.rst](doc/integration.rst)).
+- The block has not been timed flat inside a top, and its least hold slack at FF is +4.1 ps (base) and +5.7 ps (grade) ([doc/integration.rst](doc/integration.rst)).
 - Zero-delay scan and netlist simulation, typical-only register-file views, no antenna figures on the abstract, no `mbist` timing model, and `LANES` = 3 not built ([doc/integration.rst](doc/integration.rst)).
