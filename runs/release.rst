@@ -48,6 +48,14 @@ the own checks, the cone and the equivalence proofs.
   constraints that were compared came out byte for byte the working build's
   (views-9).
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of e5705b8, the release commit, with an empty
+home and the lock folder beside it, passed in 16.7 minutes (00:37:28 to
+00:54:07, ``ci: every step passed``, run ci-14), with the machine otherwise
+idle, against release 1.2's 17.6 minutes.
+
 Verdicts
 --------
 

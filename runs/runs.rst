@@ -894,3 +894,12 @@ without taps, fill and decap.
      -
      -
      - ``release.rst``
+   * - ci-14
+     - ``.ci/run`` from a clean clone of e5705b8, the release 1.3 commit: passed in 16.7 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``

@@ -14,8 +14,8 @@ and 833 ps (1.2 GHz) on `clk`.
 
 ![Floorplan of the 1.2 GHz grade's layout, run g1200-7, with the same outline, pins, macros and spare plan](runs/layout_1200.png)
 
-**Release 1.3** adds the 1.2 GHz grade (`runs/grade_1200.rst`). Its release
-run, `make signoff` from a clean checkout of commit a6abb65, rebuilt all three
+**Release 1.3** (commit e5705b8) adds the 1.2 GHz grade (`runs/grade_1200.rst`).
+Its release run, `make signoff` from a clean checkout of commit a6abb65, rebuilt all three
 layouts and gave SIGNOFF PASS for the base (signoff-23), the ECO (signoff-24)
 and the grade (signoff-25, and with `--release` signoff-26), with the lock
 compared and every own check passing; `make views` then wrote and checked
