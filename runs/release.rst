@@ -48,6 +48,11 @@ the own checks, the cone and the equivalence proofs.
   constraints that were compared came out byte for byte the working build's
   (views-9).
 
+``make clock-figures`` and ``make GRADE=vaf_1200 clock-figures`` on the
+release run's build (clock-figures-8, after the views) gave the mean clock
+arrival at the flip-flops at SS as 336.4 ps on final-6 and 354.0 ps on
+g1200-7, the figures of clock-figures-5 and clock-figures-7.
+
 Continuous integration
 ----------------------
 

@@ -903,3 +903,12 @@ without taps, fill and decap.
      -
      -
      - ``release.rst``
+   * - clock-figures-8
+     - clock insertion on the release run's build: clk mean at SS 336.4 ps on final-6, 354.0 ps on g1200-7
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``

@@ -21,9 +21,10 @@ and the grade (signoff-25, and with `--release` signoff-26), with the lock
 compared and every own check passing; `make views` then wrote and checked
 both grades' views (views-10, `runs/release.rst`). The release commit adds
 only the run records and documents to a6abb65. Every figure below comes from
-that run: its layouts are the working build's g1200-7, final-6 and nan-eco-3
-byte for byte, and its figures those of signoff-20, signoff-17 and
-signoff-18 to the last digit. In release 1.3 the hand-off constraints of both
+that run, and the clock insertion from `make clock-figures` on its build
+(clock-figures-8): its layouts are the working build's g1200-7, final-6 and
+nan-eco-3 byte for byte, and its figures those of signoff-20, signoff-17
+and signoff-18 to the last digit. In release 1.3 the hand-off constraints of both
 grades are one file a mode and corner (`doc/integration.rst`).
 
 **Release 1.2** (commit 8a8363d) is the 943 ps grade as shipped: the base
