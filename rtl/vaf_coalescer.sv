@@ -50,8 +50,6 @@ module vaf_coalescer #(
   logic [LANES-1:0]                lane_cross;
   logic [LANES-1:0]                lane_wrap;
   logic [LANES-1:0][34:0]          high_next;
-  logic                            high_ready;
-  logic                            wrap_wait;
   logic [LOOKUPS-1:0]              look_valid;
   logic [LOOKUPS-1:0][40:0]        look_line;
   logic [LOOKUPS-1:0][5:0]         look_low;
@@ -129,31 +127,20 @@ module vaf_coalescer #(
   end
 
   // Form the carried upper line bits
-  // A lane that may cross out of the last line of a 64-line block waits one cycle for this register, so that no
-  // wide adder sits before the compare.
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      high_next[l] <= gen_addr[l][47:13] + 35'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      high_ready <= 1'b0;
-    end else begin
-      high_ready <= gen_valid && coal_stall;
-    end
-  end
-
-  // Hold such an entry once
+  // Only the compare register takes the sum. Every compare with line L + 1 uses plus_one_equal instead, so no
+  // adder sits before the compare and no entry waits.
   always_comb begin
-    wrap_wait = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      if (gen_lane_valid[l] && lane_wrap[l] && (&gen_addr[l][6:4]) && !high_ready) begin
-        wrap_wait = 1'b1;
-      end
+      high_next[l] = gen_addr[l][47:13] + 35'd1;
     end
   end
+
+  // Compare a + 1 with t without a carry chain
+  // With t = a + 1, the carry into bit i is a[i-1] AND NOT t[i-1], and 1 into bit 0, so every bit of a XOR t must
+  // equal that carry. The converse follows bit by bit from bit 0, so the result is exact modulo 2^35.
+  function automatic logic plus_one_equal(input logic [34:0] a, input logic [34:0] t);
+    return (a ^ t) == {a[33:0] & ~t[33:0], 1'b1};
+  endfunction
 
   // Compare with the recent lines
   // Line b is matched against each tag's low bits minus one, stored at insertion, so that no adder sits before the
@@ -162,7 +149,7 @@ module vaf_coalescer #(
     for (int l = 0; l < LANES; l++) begin
       for (int p = 0; p < 16; p++) begin
         high_equal[l][p] = (gen_addr[l][47:13] == tag_line[p][40:6]);
-        next_high_equal[l][p] = (high_next[l] == tag_line[p][40:6]);
+        next_high_equal[l][p] = plus_one_equal(gen_addr[l][47:13], tag_line[p][40:6]);
         look_hit[2*l][p] = look_valid[2*l] && tag_valid[p] && high_equal[l][p] &&
                            (gen_addr[l][12:7] == tag_line[p][5:0]);
         look_hit[2*l+1][p] = look_valid[2*l+1] && tag_valid[p] && (gen_addr[l][12:7] == tag_low_before[p]) &&
@@ -188,11 +175,11 @@ module vaf_coalescer #(
           look_equal[k][j] = look_valid[k] && look_valid[j] && (look_line[k-1] == look_line[j-1]);
         end else if ((k % 2 == 1) && (j != k - 1)) begin
           look_equal[k][j] = look_valid[k] && look_valid[j] && (look_low[k] == look_low[j]) &&
-                             (lane_wrap[k/2] ? (high_next[k/2] == gen_addr[j/2][47:13]) :
+                             (lane_wrap[k/2] ? plus_one_equal(gen_addr[k/2][47:13], gen_addr[j/2][47:13]) :
                                                (gen_addr[k/2][47:13] == gen_addr[j/2][47:13]));
         end else if ((k % 2 == 0) && (j % 2 == 1)) begin
           look_equal[k][j] = look_valid[k] && look_valid[j] && (look_low[k] == look_low[j]) &&
-                             (lane_wrap[j/2] ? (gen_addr[k/2][47:13] == high_next[j/2]) :
+                             (lane_wrap[j/2] ? plus_one_equal(gen_addr[j/2][47:13], gen_addr[k/2][47:13]) :
                                                (gen_addr[k/2][47:13] == gen_addr[j/2][47:13]));
         end else if ((k % 2 == 0) && (j % 2 == 0)) begin
           look_equal[k][j] = look_valid[k] && look_valid[j] && (look_line[k] == look_line[j]);
@@ -223,7 +210,7 @@ module vaf_coalescer #(
           look_ahead[k][j] = look_valid[k] && compare_look_valid[j] && (look_line[k-1] == compare_line[j-1]);
         end else if (k % 2 == 1) begin
           look_ahead[k][j] = look_valid[k] && compare_look_valid[j] && (look_low[k] == compare_line[j][5:0]) &&
-                             (lane_wrap[k/2] ? (high_next[k/2] == compare_line[j][40:6]) :
+                             (lane_wrap[k/2] ? plus_one_equal(gen_addr[k/2][47:13], compare_line[j][40:6]) :
                                                (gen_addr[k/2][47:13] == compare_line[j][40:6]));
         end else begin
           look_ahead[k][j] = look_valid[k] && compare_look_valid[j] && (look_line[k] == compare_line[j]);
@@ -239,15 +226,15 @@ module vaf_coalescer #(
       compare_look_valid <= '0;
       compare_lane_valid <= '0;
     end else if (!stall) begin
-      compare_valid <= gen_valid && !wrap_wait;
-      compare_look_valid <= wrap_wait ? '0 : look_valid;
-      compare_lane_valid <= (gen_valid && !wrap_wait) ? gen_lane_valid : '0;
+      compare_valid <= gen_valid;
+      compare_look_valid <= look_valid;
+      compare_lane_valid <= gen_valid ? gen_lane_valid : '0;
     end
   end
 
   // Gate the wide compare register
   // The stall then drives one clock gate rather than every enable.
-  assign compare_load = gen_valid && !wrap_wait && !stall;
+  assign compare_load = gen_valid && !stall;
 
   vaf_clock_gate u_compare_gate (
     .clk(clk),
@@ -340,7 +327,7 @@ module vaf_coalescer #(
   // Stall on a missing slot or row
   assign stall = compare_valid && ((miss_count > pool_count) || ({1'b0, miss_count} > request_room) || queue_full);
   assign go = compare_valid && !stall;
-  assign coal_stall = stall || (gen_valid && wrap_wait);
+  assign coal_stall = stall;
   assign coal_empty = !compare_valid;
 
   // Gather new lines by rank
