@@ -14,13 +14,16 @@ endif
 ROOT ?= build
 SIGNOFF_NAME ?= vaf
 
+# Build both grades from the patched copy, which adds the FLOAT16 NaN quieting to the RTL
+RTL_PREFIX ?= build/patched/
+
 RTL := $(addprefix $(RTL_PREFIX),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PYTHON_EXE ?= python3
 CONSTRAINTS := $(wildcard constraints/*.sdc $(addsuffix /*.sdc,$(CONSTRAINTS_DIR)))
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(GRADE_SETTINGS) $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture cts route eco gds final nan-eco eco-cone views check-views clock-figures hold-census \
+.PHONY: all synth floorplan place picture cts route eco gds final views check-views clock-figures hold-census \
 	grade-1200-final grade-1200-views \
 	hold-correlation hold-path check-spares signoff path-classes \
 	model clean FORCE
@@ -35,10 +38,8 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# Take a grade's RTL from the patched copy
-ifneq ($(RTL_PREFIX),)
+# Take the RTL from the patched copy
 $(RTL): build/patched/design.json ;
-endif
 
 # Synthesis, with run-time copies of the register files' Liberty without power
 $(ROOT)/synth/inputs.hash: design.json $(RTL) $(CONSTRAINTS) tools/synthesis.tcl flow/macro_liberty.tcl \
@@ -135,51 +136,20 @@ gds: $(ROOT)/gds/vaf.gds
 $(ROOT)/eco/final.png: $(ROOT)/eco/final.odb flow/picture.tcl
 	DEF=$(ROOT)/eco/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-# Floorplan picture of the ECO's layout for the README, spares marked, committed
-runs/layout.png: build/nan_eco/final.odb flow/floorplan_picture.py
-	$(PYTHON_EXE) flow/floorplan_picture.py build/nan_eco/final.def $@ build/nan_eco/spare_map.tsv
+# Floorplan picture of the 943 ps grade's layout for the README, committed
+runs/layout.png: build/eco/final.odb flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py build/eco/final.def $@
 
 # Floorplan picture of the 1.2 GHz grade's layout, committed
 runs/layout_1200.png: build/vaf_1200/eco/final.odb flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py build/vaf_1200/eco/final.def $@
 
-# The ECO's spare map for the run record, committed
-runs/nan_eco_spares.tsv: build/nan_eco/final.odb
-	cp build/nan_eco/spare_map.tsv $@
-
 # A grade's bumps are compared with the committed ones by its sign-off, never copied over them
 final: $(ROOT)/gds/vaf.gds $(ROOT)/eco/final.png $(if $(GRADE),$(ROOT)/floorplan/bumps.toml,signoff/bumps.toml)
 
-# Metal-only ECO of release 1.2 on the base's spare cells: FLOAT16 NaN quieting
-build/nan_eco/inputs.hash: $(ROOT)/eco/final.odb $(LAYOUT_COMMON) flow/scenes.tcl flow/nan_eco.tcl tools/extraction.tcl FORCE
-	$(call hash_inputs,$(LAYOUT_VERSION))
-
-build/nan_eco/final.odb: build/nan_eco/inputs.hash
-	BASE_DIR=$(ROOT)/eco RESULTS_DIR=build/nan_eco $(LAYOUT) flow/nan_eco.tcl 2>&1 | tee build/nan_eco/nan_eco.log
-
-build/nan_eco/vaf.gds: build/nan_eco/final.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py build/nan_eco/final.def $@ 2>&1 | tee build/nan_eco/gds.log
-
-nan-eco: build/nan_eco/vaf.gds
-
-# The change's cone: the base's final netlist against the patched synthesis, in the sign-off's
-# equivalence check, must differ at the eight payload registers of mantissa bit 22 alone
-build/cone/vaf_cone.toml: signoff/vaf_eco.toml
-	@mkdir -p build/cone
-	sed 's#^def = "build/nan_eco/final.def"#def = "$(ROOT)/eco/final.def"#; /^\[frozen\]/,/^layers/d' $< > $@
-	grep -q '^def = "$(ROOT)/eco/final.def"' $@
-
-eco-cone: build/cone/vaf_cone.toml $(ROOT)/eco/final.odb build/patched_synth/vaf.v
-	signoff run build/cone/vaf_cone.toml --only equiv --out build/cone/signoff 2>&1 | tee build/cone/signoff.log || true
-	python3 eco/cone.py build/cone/signoff/equiv/points.txt
-	! python3 eco/cone.py tests/cases/cone_points_extra.txt > build/cone/extra.log
-	grep -q "differs outside the change" build/cone/extra.log
-	@echo "cone: a register that differs outside the change fails, as it must"
-
 # Hand-off views of each grade in its own folder: netlist, parasitics, abstract, timing models and constraints by mode
-# The 943 ps grade's come from release 1.2's ECO layout, the 1.2 GHz grade's from its own final layout.
-VIEW_LAYOUT ?= build/nan_eco
-VIEW_GDS ?= build/nan_eco/vaf.gds
+VIEW_LAYOUT ?= build/eco
+VIEW_GDS ?= build/gds/vaf.gds
 VIEWS_DIR ?= build/views
 SDC_DIR := $(or $(CONSTRAINTS_DIR),constraints)
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -352,30 +322,21 @@ hold-path: $(ROOT)/eco/final.odb
 check-spares: $(ROOT)/eco/final.odb
 	python3 checks/floorplan.py $(ROOT)/floorplan/floorplan.def $(FINAL_DEF)
 
-# Whole sign-off of the base, the ECO and the 1.2 GHz grade, each followed by the own checks on its results
-# Release 1.2's rows stay as recorded, so SIGNOFF_ARGS=--record renews the grade's rows alone.
+# Whole sign-off of both grades, each followed by the own checks on its results and its own equivalence proof
 SIGNOFF_ARGS ?=
 GRADE_1200 = $(MAKE) GRADE=vaf_1200
 
-signoff: final nan-eco patched-synth grade-1200-final
-	signoff run signoff/vaf.toml
+signoff: final grade-1200-final
+	signoff run signoff/vaf.toml $(SIGNOFF_ARGS)
 	$(MAKE) own-checks IR_INPUT=build/signoff/vaf/ir
-	$(MAKE) eco-cone
-	signoff run signoff/vaf_eco.toml
-	$(MAKE) own-checks $(ECO_CHECKS)
-	$(MAKE) equivalence-eco
+	$(MAKE) equivalence-final
 	signoff run signoff/vaf_1200.toml $(SIGNOFF_ARGS)
 	$(GRADE_1200) own-checks IR_INPUT=build/signoff/vaf_1200/ir
-	$(GRADE_1200) equivalence-grade
+	$(GRADE_1200) equivalence-final
 
 # Build the 1.2 GHz grade's layout and its design description under its own root
 grade-1200-final: patched
 	$(GRADE_1200) final build/vaf_1200/design.json
-
-# The own checks on the ECO's layout, netlist and patched RTL, in a folder of their own
-ECO_CHECKS = LAYOUT_DIR=build/nan_eco CHECKS_DIR=build/nan_eco/checks SCAN_NETLIST=build/nan_eco/final.v \
-	FINAL_DEF=build/nan_eco/final.def IR_INPUT=build/signoff/vaf_eco/ir FOUR_STATE_RTL='$$(PATCHED_RTL)' \
-	POWER_TABLE=build/signoff/vaf_eco/power/instances.tsv SIGNOFF_FIGURES=build/signoff/vaf_eco/report.json
 
 # Protocol models
 model:

@@ -1,27 +1,19 @@
 # Continuous integration
 
-.PHONY: ci ci-model ci-benches ci-bench ci-eco-bench ci-flow ci-placed-design ci-early ci-floorplan check-formal check-open-vertex \
+.PHONY: ci ci-model ci-bench ci-flow ci-placed-design ci-early ci-floorplan check-formal check-open-vertex \
 	ci-checks ci-base-checks ci-grade-checks grade-1200-place \
 	check-request-rows check-stride-edge
 
-ci: ci-model check-formal ci-benches ci-flow ci-checks
+ci: ci-model check-formal ci-bench ci-flow ci-checks
 	@echo "ci: every step passed"
 
 # Test the reference model
 ci-model:
 	python3 -m pytest -q model/test_model.py
 
-# Run the base's and the ECO's benches side by side
-ci-benches:
-	$(MAKE) -j2 ci-bench ci-eco-bench
-
-# Run the bench, its coverage and mutants through the sign-off
-ci-bench:
+# Run the bench, its coverage and mutants on the patched copy through the sign-off
+ci-bench: build/patched/design.json check-patched-model
 	signoff run signoff/vaf.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-
-# Run the bench, its coverage and mutants on the patched copy of the FLOAT16 NaN ECO
-ci-eco-bench: build/patched/design.json check-patched-model
-	signoff run signoff/vaf_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
 
 # Run both grades' flows through placement side by side, after what they share
 ci-flow:
@@ -38,7 +30,7 @@ ci-checks:
 ci-base-checks: ci-placed-design equivalence-placed ci-early ci-floorplan
 
 ci-grade-checks: patched
-	$(GRADE_1200) ci-placed-design equivalence-grade-placed ci-early ci-floorplan
+	$(GRADE_1200) ci-placed-design equivalence-placed ci-early ci-floorplan
 
 # Hold the placed design to its constraints, macros and supplies in every mode
 ci-placed-design: $(ROOT)/place/placed.odb

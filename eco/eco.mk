@@ -1,6 +1,6 @@
-# Patched copy for the ECO
+# Patched copy
 
-.PHONY: patched patched-synth check-patched-model
+.PHONY: patched check-patched-model
 
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := design.json rtl tb model tests/cases sim
@@ -40,20 +40,3 @@ patched: build/patched/design.json
 # Test the patched reference model
 check-patched-model: build/patched/design.json
 	python3 -m pytest -q -p no:cacheprovider build/patched/model/test_model.py
-
-# Synthesis of the patched RTL, with the base synthesis's script and register file Liberty
-PATCHED_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-	build/patched/design.json)
-
-# Hash the patched RTL itself, since every rebuild of the copy gives its files new dates
-build/patched_synth/inputs.hash: build/patched/design.json $(CONSTRAINTS) tools/synthesis.tcl flow/macro_liberty.tcl \
-		$(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeregfile_64x64.lib FORCE
-	@mkdir -p $(dir $@)
-	@{ sha256sum $(PATCHED_RTL) $(filter-out FORCE build/patched/design.json,$^); echo "$(SYNTHESIS_VERSION)"; } \
-		| sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
-
-build/patched_synth/vaf.v: build/patched_synth/inputs.hash $(MACRO_LIBERTY)
-	$(SYNTHESIS) build/patched_synth build/lib $(PATCHED_RTL) 2>&1 | tee build/patched_synth/synth.log
-
-patched-synth: build/patched_synth/vaf.v

@@ -1,6 +1,6 @@
 # 1.2 GHz grade
 
-# Build under a root of its own, from the patched copy of release 1.2
+# Build under a root of its own, from the patched copy
 ROOT := build/vaf_1200
 RTL_PREFIX := build/patched/
 CONSTRAINTS_DIR := constraints/vaf_1200
