@@ -4,7 +4,7 @@
 	ci-checks ci-base-checks ci-grade-checks grade-1200-place \
 	check-request-rows check-stride-edge
 
-ci: ci-model check-formal ci-bench ci-flow ci-checks
+ci: ci-model check-formal check-lanes-1 ci-bench ci-flow ci-checks
 	@echo "ci: every step passed"
 
 # Test the reference model
