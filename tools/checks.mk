@@ -18,7 +18,7 @@ CHECKS_DIR ?= build
 FOUR_STATE_RTL ?= $(RTL)
 
 .PHONY: own-checks check-scan-shift check-four-state check-four-state-netlist check-reset-release check-ir-map \
-	check-slvt
+	check-slvt check-lanes-1
 
 own-checks: check-scan-shift check-four-state check-four-state-netlist check-reset-release check-ir-map check-slvt \
 	hold-census check-spares
@@ -71,3 +71,21 @@ check-ir-map:
 # Hold the SLVT share of the final cells to the specification's limit
 check-slvt:
 	python3 checks/slvt_share.py $(FINAL_DEF)
+
+# Run the latency and workload tests at LANES = 1 on a copy of the patched bench, and see the held coalescer fail
+LANES_ONE_DIR := $(CHECKS_DIR)/lanes_1
+
+check-lanes-1: build/patched/design.json
+	@mkdir -p $(LANES_ONE_DIR)
+	sed 's/^  localparam int LANES = 2;$$/  localparam int LANES = 1;/; s/^  vaf dut ($$/  vaf #(.LANES(1)) dut (/' \
+		build/patched/tb/vaf_tb.sv > $(LANES_ONE_DIR)/vaf_tb.sv
+	test "$$(diff build/patched/tb/vaf_tb.sv $(LANES_ONE_DIR)/vaf_tb.sv | grep -c '^>')" -eq 2
+	for test in latency workload; do \
+		$(POPPY) sim $(RTL) sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v sim/icg_model.v build/patched/tb/vaf_tb_pkg.sv \
+			$(LANES_ONE_DIR)/vaf_tb.sv --top vaf_tb --threads 1 +test=$$test > $(LANES_ONE_DIR)/$$test.log 2>&1 || exit 1; \
+	done
+	python3 checks/lanes_one.py --latency-log $(LANES_ONE_DIR)/latency.log --workload-log $(LANES_ONE_DIR)/workload.log
+	! python3 checks/lanes_one.py --latency-log tests/cases/lanes_one_hold_latency.log \
+		--workload-log tests/cases/lanes_one_hold_workload.log > $(LANES_ONE_DIR)/hold.log
+	grep -q "eighth attribute at edge 26" $(LANES_ONE_DIR)/hold.log
+	@echo "lanes 1: the coalescer that held block-end entries fails, as it must"
