@@ -490,7 +490,8 @@ d (0 to 15) takes the four words from 0x100 + 16d.
      - 8:0
      - fail bits
      - macro failed in the last run (bits 0 to 7 the line-buffer banks, bit 8
-       the queue macro), cleared when a run starts
+       the queue macro), cleared when a run starts and set during the run as
+       each failure is found
    * - ``COMMIT_PENDING``
      - 15:0
      - pending bits
@@ -562,7 +563,8 @@ and a testbench must not depend on it. An ERROR is the usual two-cycle response.
    * - Write to a read-only register
      - OKAY, the write is ignored
 
-``ahb_haddr[1:0]`` is ignored. A write during a pending commit and any access
+A word access with ``ahb_haddr[1:0]`` not zero, which AHB-Lite doesn't allow,
+gets ERROR. A write to a descriptor whose commit is pending and any access
 during a core reset get ERROR, as given under Collisions. An access that gets
 ERROR has no effect, whatever its cause. It changes no register and requests no
 commit or command. A sticky bit that is cleared and set again at one edge stays
@@ -605,8 +607,9 @@ outcome named.
        unchanged.
    * - A hit on a line whose fill is outstanding
      - The read takes that line's slot and no request goes out. It is delivered
-       once both beats are accepted, at the earliest six edges after the fill
-       transfer of the later beat.
+       six edges after the fill transfer of the later beat, and one edge more
+       for each further bank-read phase, unless an older entry, the output
+       credits or ``shd_ready`` hold it back.
    * - A line requested again after it left the recent lines, while its old
        slot still has reads
      - The line gets a new slot and a new request. Reads queued on the old slot
@@ -672,12 +675,15 @@ outcome named.
    * - The first AHB access after ``hresetn`` rises
      - Captured while the fabric logic is still in reset. Its data phase keeps
        ``ahb_hreadyout`` low until that reset ends, and then the access is
-       performed with the usual response.
+       performed with the usual response. If the AHB side then sees the core in
+       reset, the access gets ERROR and has no effect.
    * - A beat during MBIST
      - No slot awaits data, so the beat is dropped and ``FILL_ERROR`` is set.
    * - ``shd_ready`` held low
      - Fills are still accepted. Indices and requests go on until the queue, the
-       slots or the output credits run out.
+       slots or the output credits run out. At most 64 vertices are started and
+       not yet ended on the shader port, and the index queue holds two more
+       indices.
    * - ``req_ready`` held low
      - The request queue holds 8 requests. An entry whose misses don't fit holds
        the front of the pipeline, and every later entry waits behind it.

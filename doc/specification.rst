@@ -17,8 +17,9 @@ parameter ``LANES`` sets how many attributes the unit handles per cycle. It is
 2, and only the values 1 and 2 are built, because a larger value stops
 elaboration. At ``LANES`` = 2 the unit delivers two attributes per cycle on
 resident lines without bank conflicts, which is one 8-attribute vertex every
-four cycles. An attribute on a resident line reaches the shader port within 15
-cycles of its index. ``LANES`` = 1 is not chosen, because the eighth attribute
+four cycles. The eighth attribute of an 8-attribute vertex on resident lines
+reaches the shader port within 15 cycles of its index, and later attributes of a
+larger vertex wait for the lanes. ``LANES`` = 1 is not chosen, because the eighth attribute
 of an 8-attribute vertex would transfer at edge 18 (see Size).
 
 The ports, the registers, the conversion rules and the outcome of every
@@ -133,10 +134,13 @@ slots must number at least the recent-line positions plus the misses of one
 entry (16 + 4 against 64). Otherwise an entry could wait forever for room.
 
 The compare takes line L + 1 of a line-crossing read without a wide adder in
-front of it. When a valid lane's line lies last in a block of 64 lines (address
-bits 12:7 all ones) and its byte offset is at least 112, the carry into address
-bits 47:13 comes from a register, and the entry is held for exactly one cycle
-before it enters the compare register.
+front of it. When a lane's line lies last in a block of 64 lines (address bits
+12:7 all ones), address bits 47:13 of line L + 1 are those of line L plus one.
+Every compare of them with a tag or another line checks a + 1 = t bit by bit:
+bit i of a XOR t must equal the carry into bit i, which is 1 for bit 0 and
+a[i − 1] AND NOT t[i − 1] above it. This compare is as deep as an equality, so
+no entry waits for the carry. The sum itself is formed only for the compare
+register.
 
 Slot allocation
 ---------------
@@ -241,8 +245,8 @@ bit through the filled select of the head's slots and the release decision to
 the bank read enables and the queue pointer update. It takes exactly one cycle,
 and it must not be pipelined because it bounds throughput. A beat accepted at F1
 can release the head in the next cycle, and the banks capture the head's rows at
-F1 + 1. An entry that waits only for that beat transfers on the shader port at
-the earliest six edges after the beat's fill transfer.
+F1 + 1. The edge at which such an entry reaches the shader port is given in
+*Poyang-VAF interface*, section Collisions.
 
 Each read needs up to three 8-byte words (pieces). Word w of the read's line is
 taken from the first slot for w ≤ 15 and as word w − 16 of the second slot
@@ -362,8 +366,9 @@ descriptors enabled ends at edge 18, because its later attributes wait for the
 lanes. The head-load stage costs one edge. It lets the release plan the next
 head's bank reads from the prefetch row's flip-flops, which keeps the one-cycle
 fill-release loop short (see Release and bank reads). The run ``test=latency``
-measured 14 edges for the eighth attribute (``FIGURE resident_latency_cycles``).
-Stalls are given under Coalescing.
+measured 14 edges for the eighth attribute (``FIGURE resident_latency_cycles``),
+also for a vertex whose every line lies last in its 8 KB block. The table holds
+for every address. Stalls are given under Coalescing.
 
 
 Memories
@@ -1135,11 +1140,14 @@ self-test, and ``pytest model`` runs its tests. The conversion vectors
    * - Run (plusargs)
      - Covers
    * - ``+test=workload``
-     - resident stream throughput (``FIGURE attributes_per_cycle``), then the
-       peak workload (``FIGURE peak_start_ns``, ``FIGURE peak_end_ns``)
+     - resident stream throughput (``FIGURE attributes_per_cycle``), the lower
+       of an ordinary stream and a stream of vertex 511 whose lines lie last in
+       their 8 KB blocks, then the peak workload (``FIGURE peak_start_ns``,
+       ``FIGURE peak_end_ns``)
    * - ``+test=latency``
      - ``FIGURE resident_latency_cycles``, edges from the index transfer to the
-       transfer with the eighth attribute of an 8-attribute vertex
+       transfer with the eighth attribute of an 8-attribute vertex, the worst
+       of indices 0 to 3 and of that block-end vertex
    * - ``+test=formats``
      - every type and count against the conversion vectors, line crossings,
        offsets
