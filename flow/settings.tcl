@@ -3,8 +3,8 @@
 # Floorplan
 set utilization 0.52
 set notch_share [expr {1.0 / 3.0}]
-# Box edge held for a grade that keeps another layout's outline, empty to size it
-set die_box {}
+# Box edge held at release 1.2's outline, which both grades keep, rather than sized for the utilization
+set die_box 174.15
 set row_height 0.27
 set site_width 0.054
 set channel 18.36

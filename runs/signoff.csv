@@ -33,20 +33,3 @@ vaf_1200,setup_slack_ns,0.009846
 vaf_1200,synth_cells,48207
 vaf_1200,timed_endpoints,71846
 vaf_1200,wire_length_um,491818
-vaf_eco,bench_attributes_per_cycle,2
-vaf_eco,bench_peak_end_ns,11705
-vaf_eco,bench_peak_start_ns,5269.1
-vaf_eco,bench_resident_latency_cycles,14
-vaf_eco,cell_area_um2,8681.84
-vaf_eco,core_area_um2,30234.2
-vaf_eco,die_area_um2,30328.2
-vaf_eco,excepted_endpoints,592
-vaf_eco,exceptions,16
-vaf_eco,hold_slack_ns,0.004275
-vaf_eco,max_delays_ns,0.943
-vaf_eco,period_ns,0.943
-vaf_eco,power_mw,28.0476
-vaf_eco,setup_slack_ns,0.038664
-vaf_eco,synth_cells,46877
-vaf_eco,timed_endpoints,71846
-vaf_eco,wire_length_um,482219

@@ -9,11 +9,11 @@ synth = "build/vaf_1200/synth/vaf.v"
 def = "build/vaf_1200/eco/final.def"
 gds = "build/vaf_1200/gds/vaf.gds"
 
-# Release 1.2's floorplan abstract: the base layout's ports, pins and their
-# order, outline and the power grid's layers M8, M9, V7 and V8
+# Release 1.2's floorplan: the ports, pins and their order, the outline and the
+# power grid's layers M8, M9, V7 and V8 of final-6
 
 [frozen]
-start = "build/eco/final.def"
+start = "signoff/frozen_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
 
