@@ -2,7 +2,7 @@
 
 .PHONY: ci ci-model ci-bench ci-flow ci-placed-design ci-early ci-floorplan check-formal check-open-vertex \
 	ci-checks ci-base-checks ci-grade-checks grade-1200-place \
-	check-request-rows check-stride-edge
+	check-request-rows check-stride-edge check-carry-compare
 
 ci: ci-model check-formal check-lanes-1 ci-bench ci-flow ci-checks
 	@echo "ci: every step passed"
@@ -48,7 +48,7 @@ ci-floorplan: $(ROOT)/place/placed.odb
 	$(if $(GRADE),,python3 -m pytest -q checks/test_floorplan.py)
 
 # Run the formal proofs
-check-formal: check-open-vertex check-request-rows check-stride-edge
+check-formal: check-open-vertex check-request-rows check-stride-edge check-carry-compare
 
 # Prove the sequencer's open-vertex invariant, and see a false claim fail
 OPEN_VERTEX_CLAIMS ?= checks/open_vertex.sv
@@ -79,3 +79,12 @@ check-stride-edge:
 		--gate $(STRIDE_EDGE_GATE) --out build/formal/stride_edge
 	python3 checks/gate_edge_proof.py --rtl rtl --cell-model sim/icg_model.v --miter checks/regfile_edge_miter.v \
 		--gate u_commit_gate --out build/formal/commit_edge --expect-fail
+
+# Prove the coalescer's compares with line L + 1 equal to compares of the summed line, and see a false claim fail
+CARRY_COMPARE_RTL := rtl/vaf_coalescer.sv rtl/vaf_attr_size.sv rtl/vaf_clock_gate.sv checks/icg_pass.v
+
+check-carry-compare:
+	python3 checks/carry_compare.py --rtl $(CARRY_COMPARE_RTL) --claims checks/carry_compare.sv \
+		--out build/formal/carry_compare
+	python3 checks/carry_compare.py --rtl $(CARRY_COMPARE_RTL) --claims tests/cases/carry_compare_false.sv \
+		--out build/formal/carry_compare_false --expect-fail
