@@ -22,10 +22,13 @@ Speed grades
 ============
 
 The block comes in two grades, which differ only in the period of ``clk`` and
-in their layouts. Both carry release 1.2's function, with the FLOAT16 NaN
-quieting patch, and share one outline, one set of pins in one order, one bump
+in their layouts. Both carry the same RTL, with the FLOAT16 NaN quieting
+patch and the line-carry mend, and share one outline, one set of pins in one order, one bump
 plan and one power grid on M8 and M9, so either grade's views drop into the
-same place at the top. Take every view of a grade from that grade's folder.
+same place at the top. Take every view of a grade from that grade's folder. The views and the
+clock insertion figures below were measured on release 1.3's layouts
+(nan-eco-3 on final-6, and g1200-7) and have not been written again from
+final-8 and g1200-8, so write them with ``make views`` before you use them.
 
 .. list-table:: Grades and their views
    :header-rows: 1
@@ -36,15 +39,15 @@ same place at the top. Take every view of a grade from that grade's folder.
      - ``hclk``, scan shift
      - Layout and sign-off configuration
      - Views (``make views``)
-   * - 943 ps (release 1.2)
+   * - 943 ps
      - 943 ps
      - 2.5 ns, 10 ns
-     - nan-eco-3 on final-6, ``signoff/vaf_eco.toml``
+     - final-8, ``signoff/vaf.toml``
      - ``build/views``
    * - 1.2 GHz
      - 833 ps
      - 2.5 ns, 10 ns
-     - g1200-7, ``signoff/vaf_1200.toml``
+     - g1200-8, ``signoff/vaf_1200.toml``
      - ``build/vaf_1200/views``
 
 The port budgets are the same absolute figures in both grades, because the
@@ -112,10 +115,10 @@ pin on its own mean.
      - 1.1
      - -0.7
 
-At 1.2 GHz the peak workload draws 31.95 mW at TT, with the
+At 1.2 GHz the peak workload draws 32.06 mW at TT, with the
 register files at the specification's 1.5 and 1.0 mW scaled by the clock
 rate to 1.70 and 1.14 mW, and the static drop from the bumps is
-0.71% on VDD and on VSS (sign-off run signoff-20 on g1200-7), against 2.4%.
+0.66% on VDD and 0.63% on VSS (sign-off run signoff-28 on g1200-8), against 2.4%.
 
 
 L2 crossbar
@@ -350,9 +353,10 @@ layer above M9 is left open in the abstract for the chip's bumps.
 Hand-off views
 ==============
 
-``make final`` builds the base layout and ``make nan-eco`` the ECO's, and
-``make views`` then writes the views below from the ECO's routed database and
-checks them with ``make check-views``. It then writes the 1.2 GHz grade's
+``make final`` builds the 943 ps grade's layout, and ``make views`` then
+writes the views below from its routed database and checks them with ``make
+check-views``. The table describes the views of release 1.3, whose 943 ps
+grade was the ECO's layout nan-eco-3. It then writes the 1.2 GHz grade's
 views under the same names in ``build/vaf_1200/views`` from that grade's final
 layout (``make GRADE=vaf_1200 final``), with its GDS in
 ``build/vaf_1200/gds/vaf.gds``, checks them in the same way, and holds the
@@ -435,50 +439,32 @@ bounding box, both fail it.
 Known limits
 ============
 
-These limits of the evidence apply to release 1.2's layouts unless a grade
-is named. No check fails on them, and no sign-off item is pending.
-
-ECO masks
----------
-
-The ECO keeps every cell and the masks of M8, M9, V7 and V8,
-which carry only the power grid. The change's sources, the rotator's
-output registers, are routed up to M7, and the router took the new nets and
-branches up to M7 in each of four trials, so the masks of M1 to M7 and V1 to
-V6 change (about 300 nets). Routing the changed nets alone in a session
-with every other net held, and splicing them back, was not tried.
-
-ECO cone
---------
-
-The equivalence tool of ``tools/`` ends undecided on the base's
-netlist against the patched RTL and can't name the changed registers, so
-``make eco-cone`` takes the sign-off's equivalence check for the cone, whose
-list of unproved points must hold the eight registers alone. The tool
-proves the ECO's routed netlist equal to the patched RTL.
+These limits of the evidence apply to both grades' layouts unless one is
+named. No check fails on them, and no sign-off item is pending.
 
 Spares
 ------
 
-The 275 spares were placed by the plan and none of the general
-groups or spare flip-flops has been used. The spare flip-flops stay X in
-simulation behind their tied clocks. Timing of a path through a spare
-beyond this ECO's was not looked at.
+The 275 spares of each layout were placed by the plan and none has been
+used. The spare flip-flops stay X in simulation behind their tied clocks.
+Timing of a path through a spare was not looked at. Release 1.2's metal-only
+ECO on final-6's spares (``flow/nan_eco.tcl``) runs at commit e5705b8 and is
+not built on these layouts.
 
 Mutants
 -------
 
-Two of 50 drawn mutants survive the sign-off's draw, on the
-base and on the patched RTL alike. Neither
-changes a port while ``scan_en`` and ``scan_mode`` are low. The first clocks
+One of 51 drawn mutants survives the sign-off's draw on either grade
+(signoff-27, signoff-28), and the sign-off judges one equivalent. Neither
+changes a port while ``scan_en`` and ``scan_mode`` are low. The survivor clocks
 descriptor 0's stride staging register on the falling edge. ``make
 check-stride-edge`` builds that copy of the register file and proves every
 output equal to the original's at every step, from a common all-zero start
-with the clock gates' test enable low. The second takes INVALIDATE without
+with the clock gates' test enable low. The equivalent one takes INVALIDATE without
 the sequencer's open-vertex flag. ``make check-open-vertex`` proves that the
 sequence stage stays full while the flag is set, and that the invalidation
 is taken alike with or without the term, by induction on the sequencer from
-reset. The sign-off still counts both as survivors.
+reset. The sign-off still counts the first as a survivor.
 
 Crossing
 --------
@@ -488,7 +474,7 @@ that an address phase in the first cycle after the fabric reset is kept. The
 sign-off lists this crossing with its reason and doesn't verify it. ``make
 check-reset-release`` times the release at those flip-flops as an AHB input
 (0 to 1.1 ns after the mean ``hclk`` arrival): the least margin is +10.3 ps of
-hold at FF on final-6 and on nan-eco-3. The hand-off Liberty carries setup and hold arcs for
+hold at FF on final-8 (signoff run of commit e4da346). The hand-off Liberty carries setup and hold arcs for
 ``hresetn`` against ``hclk``, written with that window, so the top can check the
 release.
 
@@ -525,9 +511,9 @@ SS (6.7 ps on final-4, from its delay calculation on one ``OA332x1`` arc). The a
 figures, the ``mbist`` mode has no timing model, and the models leave out
 clock uncertainty and the exceptions that name ``-through`` or ``-to`` points.
 No top-level run has read the views, and the block has not been timed flat
-inside a top. The least hold slack at FF inside the block is +4.1 ps on
-final-6, +4.3 ps on nan-eco-3 and +5.7 ps on the 1.2 GHz grade's g1200-7
-(signoff-17, signoff-18, signoff-20). Flat timing at a top sees the
+inside a top. The least hold slack at FF inside the block is +3.7 ps on
+final-8 and +3.1 ps on the 1.2 GHz grade's g1200-8 (signoff-27,
+signoff-28). Flat timing at a top sees the
 top's wires and drivers at the block's edge and may read these paths a
 few picoseconds worse than the block's own sign-off, so a top should time
 the block's hold paths flat at FF once.
@@ -586,7 +572,7 @@ Run time
 
 A whole sign-off run takes 40 minutes to an hour (41 minutes
 in signoff-11, 50 in signoff-14, 57 in signoff-17), most of it in the port
-audit of the ``clocks`` check, and ``make signoff`` runs three.
+audit of the ``clocks`` check, and ``make signoff`` runs two.
 
 LANES = 3
 ---------

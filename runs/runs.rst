@@ -912,3 +912,102 @@ without taps, fill and decap.
      -
      -
      - ``release.rst``
+   * - bench-before-1
+     - bench runs at d272f6d: block-end vertex at edge 18, 1.001 attributes per cycle
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``line_carry.rst``
+   * - bench-after-1
+     - bench runs at d4ac621 after the line-carry mend: edge 14, 2.000 attributes per cycle
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``line_carry.rst``
+   * - lanes-1
+     - ``make check-lanes-1``: edge 18 and 1.000 at ``LANES`` = 1 (26 and 0.500 before the mend)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``line_carry.rst``
+   * - carry-compare-1
+     - ``make check-carry-compare``: 33 proofs in 18 s, false claim refuted
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``line_carry.rst``
+   * - ref-final-6
+     - final-6 rebuilt at e5705b8 for the frozen floorplan
+     - +30.8 (flow)
+     - 0
+     - +4.5 (flow)
+     - 0
+     -
+     - 8,681.8
+     - ``line_carry.rst``
+   * - final-7
+     - 943 ps grade from the patched copy, box sized from the netlist (174.96 um), not used
+     - +16.8 (flow)
+     - 0
+     - +4.4 (flow)
+     - 0
+     -
+     - 8,791.4
+     - ``line_carry.rst``
+   * - g1200-inc-1
+     - 1.2 GHz grade with an incrementer ahead of the compare, trial
+     - +1.3 (flow)
+     - 0
+     - +5.7 (flow)
+     - 0
+     -
+     - 9,130.0
+     - ``line_carry.rst``
+   * - final-8
+     - 943 ps grade, box held at 174.15 um
+     - +24.0 (flow)
+     - 0
+     - +4.3 (flow)
+     - 0
+     -
+     - 8,759.4
+     - ``line_carry.rst``
+   * - g1200-8
+     - 1.2 GHz grade of the mended RTL
+     - +0.2 (flow)
+     - 0
+     - +6.0 (flow)
+     - 0
+     -
+     - 9,373.0
+     - ``line_carry.rst``
+   * - signoff-27
+     - whole sign-off of final-8 with ``--record``: SIGNOFF PASS
+     - +38.1
+     - 0
+     - +3.7
+     -
+     -
+     - 8,759.4
+     - ``line_carry.rst``
+   * - signoff-28
+     - whole sign-off of g1200-8 with ``--record``: SIGNOFF PASS
+     - +9.3
+     - 0
+     - +3.1
+     -
+     -
+     - 9,373.0
+     - ``line_carry.rst``

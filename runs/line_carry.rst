@@ -1,0 +1,212 @@
+==========================
+Line-carry mend
+==========================
+
+The specification's bench measures, in its latency and workload runs, vertex
+511 of four buffers of 16-byte vertices whose lines all lie last in their
+8 KB blocks (address bits 12:7 all ones). On the coalescer of release 1.3 the
+eighth attribute of that vertex transferred at edge 18 against the limit of
+15, and a stream of it ran at 1.001 attributes per cycle against 2.0. Runs
+bench-before-1 and bench-after-1 are ``signoff run signoff/vaf.toml --only
+bench``, before and after the mend. The ``LANES`` = 1 runs are ``make
+check-lanes-1``, the same two tests on a copy of the patched bench with
+``LANES`` set to 1.
+
+Cause
+-----
+
+The coalescer formed the upper bits of line L + 1 (address bits 47:13 plus
+one) in a register that was loaded from the generate-2 address one cycle
+after the entry arrived. Every entry with a lane on the last line of a block
+at byte offset 112 or more waited that cycle before the compare register,
+also when the attribute didn't cross into the next line. Each such entry
+cost a cycle, and the cycles added up along a vertex and along a stream::
+
+    latency: index 511 on the last lines of 8 KB blocks, first attributes at edge 12, eighth at edge 18
+    workload: 1600 resident attributes on the last lines of 8 KB blocks in 1599 cycles
+    FIGURE attributes_per_cycle 1.001
+
+Fix
+---
+
+Every compare with line L + 1 now checks a + 1 = t bit by bit. With t = a +
+1, the carry into bit i is a[i − 1] AND NOT t[i − 1] (1 into bit 0), so each
+bit of a XOR t must equal that term. The compare is as deep as an equality
+and needs no adder. The sum itself is formed only for the compare register,
+from which the request and the tag take the line. The register and the hold
+are gone (commit d4ac621)::
+
+    latency: index 511 on the last lines of 8 KB blocks, first attributes at edge 11, eighth at edge 14
+    workload: 1600 resident attributes on the last lines of 8 KB blocks in 800 cycles
+    FIGURE attributes_per_cycle 2.000
+
+.. list-table:: Block-end vertex before and after the mend
+   :header-rows: 1
+
+   * - Run
+     - ``LANES``
+     - Eighth attribute (edge)
+     - Block-end stream (attributes per cycle)
+   * - bench-before-1 (d272f6d)
+     - 2
+     - 18
+     - 1.001
+   * - bench-after-1 (d4ac621)
+     - 2
+     - 14
+     - 2.000
+   * - lanes-1-before (d272f6d's coalescer)
+     - 1
+     - 26
+     - 0.500
+   * - lanes-1 (d4ac621)
+     - 1
+     - 18
+     - 1.000
+
+Indices 0 to 3 of the same table give edge 14 at ``LANES`` = 2 and edge 18 at
+``LANES`` = 1 before and after, and every other bench run passed in
+bench-after-1. ``make check-lanes-1`` keeps the lines of lanes-1-before in
+``tests/cases`` and must fail on them.
+
+Proof
+-----
+
+``make check-carry-compare`` binds claims into the coalescer and proves with
+Yosys's SAT solver that every carry-free compare equals the plain compare of
+the summed line: 32 compares with the tags, one lane and tag at a time, and
+the compares within the entry and with the entry ahead together (run
+carry-compare-1, 33 proofs in 18 s). The flip-flops are cut into free inputs
+and the clock gates pass the clock (``checks/icg_pass.v``), so the claims
+hold for every state. A claim that takes line L's upper bits for line L + 1
+is refuted for all 32 tag compares. Two earlier attempts gave no answer:
+k-induction at depth 4 with SymbiYosys and Yices on the whole coalescer
+(600 s, also at depth 1), and all 32 tag claims in one SAT problem (300 s).
+
+Choice of compare
+-----------------
+
+An incrementer ahead of a plain compare was also tried. Synthesis of the
+patched RTL at 943 ps gave these areas:
+
+.. list-table:: Synthesis at 943 ps by compare (estimate)
+   :header-rows: 1
+
+   * - Coalescer
+     - Cells
+     - Area (um²)
+   * - release 1.3's, with the hold
+     - 46,886
+     - 9,625.4
+   * - incrementer ahead of the compare
+     - 47,420
+     - 9,636.2
+   * - carry-free compare
+     - 48,362
+     - 9,720.2
+
+Laid out at 833 ps, the incrementer gave 9,130.0 um² and a flow figure of
++1.3 ps (trial g1200-inc-1), against 9,373.0 um² and +0.2 ps for the
+carry-free compare (g1200-8). At placement of g1200-8 the path from the
+sequencer into the coalescer's compare held +53.2 ps, the least of the
+coalescer's classes, and the incrementer adds about six gate levels to it.
+The carry-free compare was kept, because it leaves that margin whole and
+both meet the grades' goals. Its cost is about 240 um² at 833 ps.
+
+Layouts
+-------
+
+Both grades now build from the patched copy, which adds the FLOAT16 NaN
+quieting to the RTL, and release 1.2's metal-only ECO is no longer built.
+The first 943 ps layout, final-7, sized its box from the larger netlist
+(174.96 um against 174.15 um), which moves every pin. The box is now held at
+174.15 um for both grades in ``flow/settings.tcl``, and final-8 is the
+943 ps grade's layout.
+
+Both configurations compare their final layouts with
+``signoff/frozen_floorplan.def``, the outline, rows, pins, macros and the
+power grid on M8, M9, V7 and V8 of final-6. ``flow/frozen_floorplan.py``
+wrote it from final-6 rebuilt at e5705b8 (run ref-final-6, final DEF sha256
+c9f7ee68…), and the same reduction of final-8's and g1200-8's DEFs equals
+it line for line. The committed bumps equal final-6's.
+
+.. list-table:: Layouts of the mended RTL, flow figures
+   :header-rows: 1
+
+   * - Run
+     - Grade
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Area (um²)
+   * - final-8
+     - 943 ps
+     - +24.0
+     - +4.3
+     - 8,759.4
+   * - g1200-8
+     - 833 ps
+     - +0.2
+     - +6.0
+     - 9,373.0
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit e4da346 (09:41 to 11:53 by
+the machine's clock) signed off both grades with the lock compared, each
+followed by its own checks and the equivalence proof of its routed netlist,
+and recorded both grades' rows in ``runs/signoff.csv``::
+
+    SIGNOFF PASS vaf: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS vaf_1200: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - final-8, 943 ps (signoff-27)
+     - g1200-8, 833 ps (signoff-28)
+   * - Setup at SS, func and mbist
+     - +38.1 ps
+     - +9.3 ps
+   * - Hold at SS, at FF
+     - +10.1 ps, +3.7 ps
+     - +15.6 ps, +3.1 ps
+   * - Cell area (goal)
+     - 8,759.4 um² (8,780)
+     - 9,373.0 um² (9,550)
+   * - Peak-workload power at TT (goal)
+     - 27.71 mW (28.5)
+     - 32.06 mW (34.0)
+   * - Static drop, VDD and VSS
+     - 0.60%, 0.57%
+     - 0.66%, 0.63%
+   * - Port registers from the mean arrival
+     - 16.8 ps
+     - 16.6 ps
+   * - Hold buffers (from the clock tree stage)
+     - 992 (25)
+     - 1,776 (948)
+   * - SLVT share
+     - 4.58%
+     - 7.00%
+   * - Bench
+     - 2.000 attributes per cycle, 14 edges
+     - 2.000, 14
+   * - Mutants of 51
+     - 49 caught, 1 survived, 1 equivalent
+     - the same
+
+The own checks passed on both (scan shift of 16 chains of 705 or 706,
+four-state runs of the RTL and the final netlist, reset release with at
+least +10.8 ps of hold at FF on final-8, drop map, SLVT share, hold census
+and spares), and both routed netlists were proved equal to the patched RTL.
+The survivor is the stride-edge mutant that ``make check-stride-edge``
+covers. The sign-off now judges the open-vertex mutant equivalent.
+
+Not done or not measured: ``make views`` and ``make clock-figures`` were not
+run on these layouts, so the hand-off views and the clock insertion in the
+integration notes are release 1.3's. CI (``.ci/run``) was not run from a clean
+clone of these commits. The grade's clock tree stage now adds 948 hold
+buffers, against 55 on g1200-7, and the cause was not looked at. The least
+hold slack at FF fell to +3.7 ps and +3.1 ps.
