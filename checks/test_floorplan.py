@@ -63,13 +63,24 @@ def rewrite(tmp_path, pattern, replacement):
     ("spare count", r"^\s*- spare_regfile_\S+ [^;]*;\n", ""),
     ("unit spares", r"(- spare_regfile_\S+ \S+ \+ PLACED \( )\d+ \d+", r"\g<1>20000 150000"),
     ("converter spares", r"(- spare_convert1_3_\S+ \S+ \+ PLACED \( )\d+ \d+", r"\g<1>60000 150000"),
-    ("density spares", r"(- spare_density_2_\S+ \S+ \+ PLACED \( )\d+ \d+", r"\g<1>55000 98000"),
 ])
 def test_misplaced_spares_fail(tmp_path, name, pattern, replacement):
     assert os.path.exists(PLACED), "the placed design is missing: run make place first"
     result = run_check(FLOORPLAN, rewrite(tmp_path, pattern, replacement))
     assert result.returncode == 1
     assert f"FAIL {name}" in result.stdout
+
+
+def test_crowded_density_spares_fail(tmp_path):
+    """Density group 2 put on group 0's place, wherever the placer put group 0"""
+    assert os.path.exists(PLACED), "the placed design is missing: run make place first"
+    with open(PLACED) as handle:
+        first = re.search(r"- spare_density_0_\S+ \S+ \+ PLACED \( (\d+) (\d+) \)", handle.read())
+    assert first, "no placed spare of density group 0"
+    pattern = r"(- spare_density_2_\S+ \S+ \+ PLACED \( )\d+ \d+"
+    result = run_check(FLOORPLAN, rewrite(tmp_path, pattern, rf"\g<1>{first.group(1)} {first.group(2)}"))
+    assert result.returncode == 1
+    assert "FAIL density spares" in result.stdout
 
 
 def test_spare_flop_in_chain_fails(tmp_path):
