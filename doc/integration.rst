@@ -26,9 +26,8 @@ in their layouts. Both carry the same RTL, with the FLOAT16 NaN quieting
 patch and the line-carry mend, and share one outline, one set of pins in one order, one bump
 plan and one power grid on M8 and M9, so either grade's views drop into the
 same place at the top. Take every view of a grade from that grade's folder. The views and the
-clock insertion figures below were measured on release 1.3's layouts
-(nan-eco-3 on final-6, and g1200-7) and have not been written again from
-final-8 and g1200-8, so write them with ``make views`` before you use them.
+clock insertion figures below come from final-8 and g1200-8 (runs views-11
+and clock-figures-9).
 
 .. list-table:: Grades and their views
    :header-rows: 1
@@ -57,12 +56,16 @@ delays outside the block don't shrink with the period: fill 520 ps, index
 remain inside for the fill, index, request and shader ports. In the 1.2 GHz
 grade every clock crossing and both resets are bounded to 833 ps.
 
-The 1.2 GHz grade's clock reaches the same sinks. Its insertion, measured by
-``make GRADE=vaf_1200 clock-figures`` on g1200-7 in the same way as the table
-of release 1.2 below, is 17.4 ps longer at SS, so balance each grade's clock
-pin on its own mean.
+The 1.2 GHz grade's clock reaches the same sinks through its own tree of
+1,078 buffers. Its insertion, measured by ``make GRADE=vaf_1200
+clock-figures`` on g1200-8 in the same way as the 943 ps grade's table below,
+has a mean 5.1 ps later at SS and 8.5 ps earlier at FF, so balance each
+grade's clock pin on its own mean. Its ``hclk`` tree was built six levels
+deep with 25 buffers, against three levels and 16 buffers on final-8, so its
+``hclk`` insertion is about twice the 943 ps grade's. Both trees come from the
+same settings, and why the tree builder went deeper was not looked into.
 
-.. list-table:: Clock insertion of the 1.2 GHz grade (ps), run clock-figures-7 on g1200-7
+.. list-table:: Clock insertion of the 1.2 GHz grade (ps), run clock-figures-9 on g1200-8
    :header-rows: 1
 
    * - Clock
@@ -74,46 +77,46 @@ pin on its own mean.
      - Port offset
    * - ``clk``
      - SS
-     - 337.9
-     - 354.1
-     - 456.4
-     - 29.1
-     - +16.4
+     - 337.3
+     - 348.4
+     - 397.5
+     - 21.8
+     - +15.1
    * - ``clk``
      - TT
-     - 241.9
-     - 255.9
-     - 320.4
-     - 24.8
-     - +13.1
+     - 234.6
+     - 244.1
+     - 276.7
+     - 16.7
+     - +10.5
    * - ``clk``
      - FF
-     - 186.0
-     - 199.0
-     - 242.6
-     - 22.5
-     - -11.4
+     - 177.1
+     - 185.4
+     - 209.3
+     - 16.0
+     - +9.0
    * - ``hclk``
      - SS
-     - 184.9
-     - 185.2
-     - 185.8
-     - 0.9
-     - +0.6
+     - 217.6
+     - 218.3
+     - 218.9
+     - 1.2
+     - -0.6
    * - ``hclk``
      - TT
-     - 128.9
-     - 129.4
-     - 129.8
-     - 0.9
-     - -0.5
+     - 151.6
+     - 152.0
+     - 152.4
+     - 0.8
+     - +0.4
    * - ``hclk``
      - FF
-     - 96.6
-     - 97.3
-     - 97.7
-     - 1.1
-     - -0.7
+     - 113.4
+     - 113.8
+     - 114.3
+     - 0.9
+     - +0.5
 
 At 1.2 GHz the peak workload draws 32.06 mW at TT, with the
 register files at the specification's 1.5 and 1.0 mW scaled by the clock
@@ -218,24 +221,22 @@ carry no arcs on the scan inputs, so they cannot stand in for them.
 Clock insertion
 ---------------
 
-``clk`` reaches 11,251 flip-flops, one lockup latch and the read and write
+``clk`` reaches 11,180 flip-flops, one lockup latch and the read and write
 clocks of the nine register files. ``hclk`` reaches 103 flip-flops and one
 lockup latch. The spare flip-flops' clocks are tied low, so no clock reaches
-them. The table gives the rising-edge arrival at these pins on the layout of
-release 1.2 (the ECO's layout nan-eco-3 on the base final-6), measured by
-``make clock-figures LAYOUT_DIR=build/nan_eco`` (run clock-figures-5) with the
-extracted wires, one corner at a time. Each figure lies midway between the
+them. The table gives the rising-edge arrival at these pins on the 943 ps
+grade's layout final-8, measured by ``make clock-figures`` (run
+clock-figures-9) with the extracted wires, one corner at a time. Each figure lies midway between the
 early and late arrival under the 5% OCV derate, and counts from the clock
 edge at the input of the ``BUFx4_ASAP7_75t_R`` driver that the budgets
 assume. The port skew is the spread of the 1,004 ``clk`` and 79 ``hclk`` port
 registers, and the offset is the farthest that one of them lies from the
 mean. Balance your clock pins on the mean, since the port budgets count from
-it. The ECO kept every clock tree cell and sink (the sign-off's frozen
-check), and release 1.2's base was placed and routed anew, so its trees hold
-818 buffers against release 1.1's 844 and the figures differ from release
-1.1's by up to 11 ps.
+it. The trees of final-8 hold 832 buffers (816 on ``clk``), and its mean
+``clk`` arrival lies 6.6 ps later at SS than release 1.2's layout's (336.7 ps,
+run clock-figures-5).
 
-.. list-table:: Clock insertion on release 1.2's layout (ps), run clock-figures-5
+.. list-table:: Clock insertion of the 943 ps grade (ps), run clock-figures-9 on final-8
    :header-rows: 1
 
    * - Clock
@@ -247,50 +248,51 @@ check), and release 1.2's base was placed and routed anew, so its trees hold
      - Port offset
    * - ``clk``
      - SS
-     - 318.8
-     - 336.7
-     - 402.5
-     - 28.7
-     - +18.9
+     - 323.2
+     - 343.3
+     - 434.7
+     - 25.3
+     - +18.0
    * - ``clk``
      - TT
-     - 222.4
-     - 235.2
-     - 279.1
-     - 22.8
-     - +14.7
+     - 235.1
+     - 248.3
+     - 305.4
+     - 17.1
+     - +9.8
    * - ``clk``
      - FF
-     - 168.7
-     - 178.5
-     - 210.4
-     - 20.2
-     - +12.8
+     - 183.6
+     - 193.9
+     - 232.8
+     - 13.2
+     - -7.1
    * - ``hclk``
      - SS
-     - 152.8
-     - 153.4
-     - 153.8
-     - 1.0
-     - -0.6
+     - 108.7
+     - 109.2
+     - 109.5
+     - 0.7
+     - -0.4
    * - ``hclk``
      - TT
-     - 106.9
-     - 107.4
-     - 107.7
-     - 0.9
-     - -0.5
+     - 76.8
+     - 77.1
+     - 77.5
+     - 0.7
+     - +0.4
    * - ``hclk``
      - FF
-     - 80.5
-     - 81.1
-     - 81.4
-     - 0.9
-     - -0.6
+     - 58.3
+     - 58.7
+     - 59.2
+     - 0.8
+     - +0.4
 
 The greatest ``clk`` arrival is at a register file's read clock, whose load
 comes from a typical-only view, so that column is an estimate. The flip-flops
-alone end at 363.2 ps at SS, 252.2 ps at TT and 192.2 ps at FF.
+alone end at 362.3 ps at SS, 264.0 ps at TT and 207.6 ps at FF on final-8, and
+at 364.8, 255.9 and 195.8 ps on g1200-8.
 
 The timing models carry this latency in their arcs. Each clock-to-output arc
 runs from the clock port through the tree, and each setup and hold arc is
@@ -298,11 +300,12 @@ taken against the clock at the port, so don't add the block's insertion as a
 clock latency in your constraints. The clock pins carry the least and greatest
 insertion from the port as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. At the least input slew the greatest is, for
-``clk``, 362.4 ps at SS, 257.8 ps at TT and 198.1 ps at FF (release 1.2's
-views, run views-5). These lie at the flip-flops' greatest arrival (363.2 ps
-at SS in the table's measure), where release 1.1's (394.7 ps at SS) lay
-between its flip-flops' and its register files' greatest arrival; why the
-model writer's choice moved was not looked into.
+``clk``, 423.2 ps at SS, 298.7 ps at TT and 228.5 ps at FF in the 943 ps
+grade's views, and 359.6, 256.1 and 197.3 ps in the 1.2 GHz grade's (run
+views-11). The 943 ps grade's lie near its register files' greatest arrival
+(434.7 ps at SS in the table's measure) and the grade's near its flip-flops'
+(364.8 ps), as release 1.1's and release 1.2's views differed before; why the
+model writer's choice moves from layout to layout was not looked into.
 
 
 Power and bumps
@@ -332,7 +335,7 @@ bounding box, with the rail given for the bump nearest that corner.
 The floorplan stage chooses the offset by the rule of *Poyang-VAF
 specification*, section Power grid and bumps, and logs it with the bumps of
 each rail. The values above are those of the frozen outline, logged by the
-floorplan stage of run final-6, as of every run since the outline froze::
+floorplan stages of final-8 and g1200-8, as of every run since the outline froze::
 
     power grid: bump offset 10.0 um, 10.0 um, VDD first at column 0
     power grid: VDD has 6 bumps over the L: (10.0, 10.0), (10.0, 110.0), (60.0, 60.0), (60.0, 160.0), (110.0, 10.0), (160.0, 60.0)
@@ -343,8 +346,8 @@ lists these feed points for the drop analysis.
 
 The block must meet 3% static drop per rail at 1.25 times its peak-workload
 power, measured from its bumps, which is 2.4% at the peak-workload power. The
-sign-off run signoff-18 measured 0.56% on VDD and 0.55% on VSS at 28.05 mW
-(TT, peak workload) on release 1.2's layout. The drop in the package and in the chip's own grid adds
+sign-off run signoff-27 measured 0.60% on VDD and 0.57% on VSS at 27.71 mW
+(TT, peak workload) on final-8. The drop in the package and in the chip's own grid adds
 to it and is not part of this figure. The block uses M8 and M9 for its straps
 and every layer below for signals, so no chip wiring may pass over it. The bump
 layer above M9 is left open in the abstract for the chip's bumps.
@@ -355,8 +358,8 @@ Hand-off views
 
 ``make final`` builds the 943 ps grade's layout, and ``make views`` then
 writes the views below from its routed database and checks them with ``make
-check-views``. The table describes the views of release 1.3, whose 943 ps
-grade was the ECO's layout nan-eco-3. It then writes the 1.2 GHz grade's
+check-views``. The table describes the views of final-8 (run views-11). It
+then writes the 1.2 GHz grade's
 views under the same names in ``build/vaf_1200/views`` from that grade's final
 layout (``make GRADE=vaf_1200 final``), with its GDS in
 ``build/vaf_1200/gds/vaf.gds``, checks them in the same way, and holds the
@@ -373,12 +376,10 @@ loaded, and from the SPEF that you receive.
      - File in ``build/``
      - Built from, and known limits
    * - GDS
-     - ``nan_eco/vaf.gds``
-     - the ECO's final DEF merged with the kit's cell layouts. The register
+     - ``gds/vaf.gds``
+     - the final DEF merged with the kit's cell layouts. The register
        files have no layout in the kit and stand as empty cells (black
-       boxes). Release 1.2's views all come from the ECO's layout
-       (``build/nan_eco``), which holds the base's cells in their places,
-       the spare cells among them.
+       boxes). The spare cells stand among the others, unused.
    * - LEF
      - ``views/vaf.lef``
      - the final DEF, by ``flow/abstract.py``. The outline is the L on the
@@ -416,9 +417,9 @@ loaded, and from the SPEF that you receive.
        against its clock with ``-reference_pin`` on the clock pin of the
        register nearest that corner's mean arrival, so read each corner's
        file into that corner's analysis. One register can't stand for both
-       corners: the register nearest both corners' choices lies up to
+       corners: the register nearest both corners' choices lay up to
        1.95 ps off in its early or late arrival on release 1.2's layout, and
-       the register chosen with both corners loaded moved the 1.2 GHz
+       the register chosen with both corners loaded moved release 1.3's 1.2 GHz
        grade's worst setup path by 0.87 ps. Release 1.2 shipped one file
        for each mode, written with both corners loaded.
    * - IR map
@@ -505,9 +506,11 @@ Hand-off views
 --------------
 
 The written SDC of each corner gives the project's figures in the layout
-timer (run views-9 on both grades). Plain OpenSTA reads it with the netlist
-and SPEF and gives setup slack up to 0.3 ps apart from the layout timer's at
-SS (6.7 ps on final-4, from its delay calculation on one ``OA332x1`` arc). The abstract's pins carry no antenna
+timer (run views-11 on final-8 and g1200-8). Plain OpenSTA reads it with the
+netlist and SPEF and gives setup slack up to 4.1 ps apart from the layout
+timer's at SS on final-8 (28.08 ps against 24.02 ps in func and mbist), 0.3 ps
+on release 1.3's layouts and 6.7 ps on final-4; the cause on final-8 was not
+looked into. The abstract's pins carry no antenna
 figures, the ``mbist`` mode has no timing model, and the models leave out
 clock uncertainty and the exceptions that name ``-through`` or ``-to`` points.
 No top-level run has read the views, and the block has not been timed flat

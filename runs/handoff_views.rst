@@ -215,6 +215,57 @@ Commit 8a8363d counts a pin without a net as unloaded, and run views-5,
 The sign-off gives +38.7 ps of setup and +4.3 ps of hold at FF on this layout
 (signoff-18).
 
+Mended layouts
+--------------
+
+Run views-11 is ``make views`` at commit e577d15 on final-8 and g1200-8, as
+``make -j2 final grade-1200-final`` rebuilt them at 2d55f18 on an empty build
+folder (e577d15 changes only a floorplan test). It wrote both grades'
+views, passed ``make check-views`` on both, and held the grade's abstract
+equal to the 943 ps grade's::
+
+    views: PASS, 622 inputs and hresetn with setup and hold arcs, and 368 outputs with clock-to-output ordered FF < TT < SS
+    abstract check: PASS, build/vaf_1200/views/vaf.lef follows the L
+    abstract compare: PASS, build/vaf_1200/views/vaf.lef equals build/views/vaf.lef in size 174.150 BY 174.150, outline, 1031 pins with 2702 shapes and 19 obstruction layers
+    views: PASS, the hand-off constraints give the project's figures in the layout timer within 0.5 ps, and read into the plain timer at every corner
+
+.. table:: Worst slack in ps, views-11 on final-8 (943 ps)
+
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+   Mode        Corner  Setup, project   Setup, hand-off  Setup, plain     Hold, project   Hold, hand-off  Hold, plain
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+   func        SS      24.02            24.02            28.08            10.76           10.76           10.57
+   func        FF      215.81           215.81           215.86           4.26            4.26            4.22
+   mbist       SS      24.02            24.02            28.08            10.76           10.76           10.57
+   mbist       FF      215.81           215.81           215.86           4.26            4.26            4.22
+   scan_shift  SS      679.73           679.73           679.73           10.76           10.76           25.64
+   scan_shift  FF      822.56           822.56           822.57           4.26            4.26            7.39
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+
+.. table:: Worst slack in ps, views-11 on g1200-8 (833 ps)
+
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+   Mode        Corner  Setup, project   Setup, hand-off  Setup, plain     Hold, project   Hold, hand-off  Hold, plain
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+   func        SS      7.80             7.80             6.81             15.01           15.01           15.83
+   func        FF      144.27           144.27           144.20           3.64            3.64            3.87
+   mbist       SS      7.80             7.80             6.81             15.01           15.01           15.83
+   mbist       FF      144.27           144.27           144.20           3.64            3.64            3.87
+   scan_shift  SS      574.30           574.30           580.81           15.01           15.01           28.80
+   scan_shift  FF      712.21           712.21           715.28           3.64            3.64            3.87
+   ==========  ======  ===============  ===============  ===============  ==============  ==============  ==============
+
+The plain timer's setup at SS lies 4.1 ps above the layout timer's on final-8
+and 1.0 ps below it on g1200-8; neither worst path was traced. The sign-off
+gives +38.1 ps of setup and +3.7 ps of hold at FF on final-8, and +9.3 ps and
++3.1 ps on g1200-8 (signoff-27, signoff-28). ``check-views`` reads the
+insertion that the models carry on their clock pins at the least input slew::
+
+    views: clk insertion FF 228.52, TT 298.68, SS 423.24 ps     (final-8)
+    views: hclk insertion FF 54.69, TT 71.05, SS 99.33 ps       (final-8)
+    views: clk insertion FF 197.34, TT 256.12, SS 359.58 ps     (g1200-8)
+    views: hclk insertion FF 109.6, TT 145.63, SS 207.98 ps     (g1200-8)
+
 Not checked
 -----------
 

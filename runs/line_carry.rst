@@ -204,9 +204,55 @@ and spares), and both routed netlists were proved equal to the patched RTL.
 The survivor is the stride-edge mutant that ``make check-stride-edge``
 covers. The sign-off now judges the open-vertex mutant equivalent.
 
-Not done or not measured: ``make views`` and ``make clock-figures`` were not
-run on these layouts, so the hand-off views and the clock insertion in the
-integration notes are release 1.3's. CI (``.ci/run``) was not run from a clean
-clone of these commits. The grade's clock tree stage now adds 948 hold
-buffers, against 55 on g1200-7, and the cause was not looked at. The least
-hold slack at FF fell to +3.7 ps and +3.1 ps.
+When this sign-off was recorded, ``make views`` and ``make clock-figures``
+had not been run on these layouts, and CI had not been run from a clean clone
+of these commits.
+
+CI, views and clock insertion
+-----------------------------
+
+CI on these commits failed once, in the floorplan test that moves density
+spare group 2 to a fixed point and expects the check to fail: on final-8's
+placement that point lay 21.9 um from group 0, above the least gap of
+10.9 um, so the damaged design passed::
+
+    floorplan: pass density spares: 6 groups held 10.9 um apart, closest density_0 and density_2 at 21.9 um
+    FAILED checks/test_floorplan.py::test_misplaced_spares_fail[density spares-...] - assert 0 == 1
+
+Commit e577d15 puts group 2 on the placed spare of group 0 instead, wherever
+the placer put it, and the test fails the damaged design on final-8's
+placement (9 of 9 tests pass). Run ci-15, ``.ci/run`` from a clean clone of
+e577d15 with an empty build folder, then passed in 10.9 minutes::
+
+    ci: every step passed
+
+``make -j2 final grade-1200-final`` at 2d55f18 rebuilt both layouts on an
+empty build folder in about 11 minutes; their flow figures equal those of
+final-8 and g1200-8 in the table above. Run views-11 wrote and checked both
+grades' views from them (``handoff_views.rst``), and run clock-figures-9
+measured their clock insertion (``doc/integration.rst``, Clock insertion)::
+
+    clock figures: clk at SS on final-8: least 323.2 ps, mean 343.3 ps, greatest 434.7 ps, port skew 25.3 ps
+    clock figures: clk at SS on g1200-8: least 337.3 ps, mean 348.4 ps, greatest 397.5 ps, port skew 21.8 ps
+
+Hold buffers at the clock tree stage
+------------------------------------
+
+The clock tree stage repairs setup only. On g1200-8 that repair ran into its
+high-effort rounds, and those rounds also mend hold on the placement's
+estimates, where the fill stage's ``beat_word`` registers behind ``fill_data``
+read -34.3 ps (log of the grade's clock tree stage)::
+
+    [INFO RSZ-0046] Found 450 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 875 hold buffers.
+    cts: setup WNS 12.5 ps, TNS 0.0 ps; hold WNS -0.1 ps, TNS -0.3 ps
+
+On final-8 the repair met setup in its first round and mended 23 endpoints
+with 25 buffers. The later stages add 967 hold buffers on final-8 and 828 on
+g1200-8, most of them on the fill stage's D pins (``hold_recovery.rst``).
+How many of the clock tree stage's 948 the routed timing would not have needed
+was not measured (``make hold-census`` with a margin was not run). g1200-8
+holds 1,776 hold buffers against 992 on final-8 (signoff-27, signoff-28, own
+hold census), within the limit of 2,500, and meets its area and power goals. The repair's own
+rounds have no switch among the OpenROAD options that the flow uses, and
+moving hold repair ahead of the clock tree stage's setup repair was not tried.

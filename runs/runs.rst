@@ -1011,3 +1011,30 @@ without taps, fill and decap.
      -
      - 9,373.0
      - ``line_carry.rst``
+   * - ci-15
+     - ``.ci/run`` from a clean clone of e577d15 (floorplan test mended): passed in 10.9 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``line_carry.rst``
+   * - views-11
+     - views of final-8 and g1200-8 rebuilt on an empty build: check-views passed on both, abstracts equal
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff_views.rst``
+   * - clock-figures-9
+     - clock insertion of final-8 and g1200-8: clk mean at SS 343.3 ps and 348.4 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``line_carry.rst``

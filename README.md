@@ -20,9 +20,11 @@ line-carry mend, on release 1.2's outline, pins, macros, bumps and power grid
 without a carry register, so an entry on the last line of an 8 KB block no
 longer waits a cycle. `make signoff` at commit e4da346 gave SIGNOFF PASS
 for both grades with the lock compared and every own check passing
-(signoff-27 and signoff-28), and every figure below comes from that run. `make clock-figures` and `make views`
-were not run on these layouts, so the hand-off views and the clock insertion
-in `doc/integration.rst` are still those of release 1.3's layouts.
+(signoff-27 and signoff-28), and every figure below comes from that run but
+the clock arrival, which `make clock-figures` measured on the same layouts
+(clock-figures-9). `make views` wrote and checked both grades' hand-off views
+from them (views-11, `doc/integration.rst`), and CI passed from a clean clone
+of e577d15 (ci-15).
 In release 1.3 and earlier the 943 ps grade was release 1.2's metal-only ECO
 on the base layout final-6. Its scripts, patch and configuration
 (`flow/nan_eco.tcl`, `eco/cone.py`, `signoff/vaf_eco.toml`) stay in the tree
@@ -42,7 +44,7 @@ and `runs/release.rst` holds each release's runs.
 | SLVT at most 35% of cells | 7.00% of final cells | 4.58% | `make check-slvt` |
 | Hold buffers at most 2,500 | 1,776 (948 of them from the clock tree stage) | 992 | `make hold-census` |
 | Static drop at most 2.4% per rail at peak power | 0.66% on VDD, 0.63% on VSS | 0.60% on VDD, 0.57% on VSS | ir |
-| Mean clock arrival at the flip-flops at SS | not measured on these layouts | not measured on these layouts | `make clock-figures` |
+| Mean clock arrival at the flip-flops at SS | 348.4 ps on `clk`, 218.3 ps on `hclk` (clock-figures-9) | 343.3 ps on `clk`, 109.2 ps on `hclk` (clock-figures-9) | `make clock-figures` |
 | Port registers within 5% of the period of the mean arrival | within 16.6 ps on `clk` (41.7) | within 16.8 ps on `clk` (47.2) | clocks |
 | Two attributes per cycle, resident-line latency at most 15 cycles, block-end vertex included | 2.000, 14 | 2.000, 14 | bench, goals |
 | One attribute per cycle and edge 18 at `LANES` = 1 | 1.000, 18 (the same RTL) | 1.000, 18 | `make check-lanes-1` |
@@ -94,7 +96,8 @@ builds and checks the 1.2 GHz grade under `build/vaf_1200` with its settings
 ## Open
 
 - The grade's clock tree, placement and useful-skew levers were not needed and not tried ([runs/grade_1200.rst](runs/grade_1200.rst)).
-- The clock tree stage now repairs some hold itself (25 buffers on final-8, 948 on g1200-8) ([runs/line_carry.rst](runs/line_carry.rst)).
+- The clock tree stage's setup repair also mends hold on the placement's estimates in its high-effort rounds: 25 buffers on final-8, 948 on g1200-8, whose total of 1,776 stays within 2,500; how many the routed timing would not need was not measured ([runs/line_carry.rst](runs/line_carry.rst)).
+- The 1.2 GHz grade's `hclk` tree came out six levels deep (three on final-8), and why was not looked into ([doc/integration.rst](doc/integration.rst)).
 - The carry-free compare costs about 240 um² at 833 ps against an incrementer ahead of the compare, which was tried once and not taken ([runs/line_carry.rst](runs/line_carry.rst)).
 - Spare buffers and flip-flops are untried, and no ECO has been made on the new layouts' spares ([doc/integration.rst](doc/integration.rst)).
 - Hold repair margins rest on few layouts, and the route stage over-repairs `fill_data` from its clock-wire estimate ([runs/hold_recovery.rst](runs/hold_recovery.rst)).
