@@ -207,6 +207,15 @@ a word with both FLOAT16 and FLOAT32 set, an invalid lane and an absent
 component, each giving ``old | X`` as planned. Runs are named as in the run
 table of ``runs/runs.rst``.
 
+The runs in the last column are those of release 1.2 and 1.3, on the ECO's
+layout nan-eco-3 over the base final-6. Since the line-carry mend both grades
+are laid out from the patched copy of the RTL, which holds the NaN quieting,
+and the ECO is no longer built (``runs/line_carry.rst``). On final-8 and
+g1200-8 the quieting is covered by the bench and mutants of the patched copy
+and by the equivalence proof of each routed netlist against the patched RTL
+(signoff-27, signoff-28); the rows about the ECO's netlist edit, routing and
+spare map (F3, F4, F8, F13, F16 to F22) describe release 1.2 alone.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 32 9 31 22
@@ -423,6 +432,11 @@ The first reading, against the requirements, release 1.2 as built and the
 grade's draft limits, gave G1 to G5. The second had only the requirements and
 the written plan of the grade (``doc/grade_1200.rst``) to go on and gave R1 to
 R18. Runs are named as in the run table of ``runs/runs.rst``.
+
+The runs named are release 1.3's. Where a row names final-6 or its DEF as the
+frozen start (R3, R17), both grades now compare with
+``signoff/frozen_floorplan.def``, the outline, rows, pins, macros and power
+grid reduced from final-6, and passed ``frozen`` in signoff-27 and signoff-28.
 
 .. list-table::
    :header-rows: 1

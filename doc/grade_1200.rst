@@ -8,6 +8,14 @@ release 1.2 (the base RTL with the FLOAT16 NaN quieting patch) at 833 ps on
 before the grade's scripts. The outcome is recorded in the run record of the
 grade's closure (``runs/grade_1200.rst``).
 
+Since the line-carry mend, which changed the RTL of both grades, two parts of
+this plan no longer describe the build. The 943 ps grade is laid out from the
+patched copy like the 1.2 GHz grade (final-8), and release 1.2's ECO
+(``make nan-eco``) is not built. Both grades' ``[frozen]`` tables start from
+``signoff/frozen_floorplan.def``, final-6's outline, rows, pins, macros and
+power grid, instead of ``build/eco/final.def``. ``runs/line_carry.rst`` records
+the change.
+
 Grades and what they share
 ==========================
 
