@@ -474,8 +474,9 @@ The raw ``hresetn`` drives four flip-flops of the AHB slave, so
 that an address phase in the first cycle after the fabric reset is kept. The
 sign-off lists this crossing with its reason and doesn't verify it. ``make
 check-reset-release`` times the release at those flip-flops as an AHB input
-(0 to 1.1 ns after the mean ``hclk`` arrival): the least margin is +10.3 ps of
-hold at FF on final-8 (signoff run of commit e4da346). The hand-off Liberty carries setup and hold arcs for
+(0 to 1.1 ns after the mean ``hclk`` arrival): the least margin is +10.8 ps of
+hold at FF on final-8 and +5.4 ps on g1200-8 (own checks of signoff-29 and
+signoff-30). The hand-off Liberty carries setup and hold arcs for
 ``hresetn`` against ``hclk``, written with that window, so the top can check the
 release.
 
@@ -573,9 +574,10 @@ spares moved cells by up to 1 um, built 790.
 Run time
 --------
 
-A whole sign-off run takes 40 minutes to an hour (41 minutes
-in signoff-11, 50 in signoff-14, 57 in signoff-17), most of it in the port
-audit of the ``clocks`` check, and ``make signoff`` runs two.
+A whole sign-off run takes 25 minutes to an hour (41 minutes
+in signoff-11, 50 in signoff-14, 57 in signoff-17, 25 in signoff-29), most of
+it in the port audit of the ``clocks`` check, and ``make signoff`` runs two
+with their own checks (58 minutes for signoff-29 and signoff-30).
 
 LANES = 3
 ---------

@@ -1227,7 +1227,9 @@ Figures from runs
 =================
 
 Each figure below names the run that made it. A row without a value is filled
-from the record of its run in ``runs/`` once that run has been made.
+from the record of its run in ``runs/`` once that run has been made. Layout
+figures are those of the 943 ps grade's final-8; the 1.2 GHz grade's are in
+the record of the line-carry mend in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -1252,46 +1254,46 @@ from the record of its run in ``runs/`` once that run has been made.
      - RTL freeze (commit 0883b5d)
      - 174.15 um, 100.44 um, 73.71 um, 20,240 um², 51.9% at the floorplan
    * - Bump offset and bumps per rail
-     - floorplan stage of final-6
+     - floorplan stage of final-8
      - (10, 10) um, VDD first, 6 VDD and 6 VSS
    * - Early drop estimate per rail, against 2.4%
      - first placement run
      - 2.08% VDD, 1.99% VSS
    * - Peak-workload power and drop per rail
-     - whole sign-off of release 1.2's ECO layout nan-eco-3 (signoff-18)
-     - 28.05 mW at TT, 0.56% VDD (3.89 mV), 0.55% VSS (3.84 mV)
+     - whole sign-off of final-8 (signoff-29)
+     - 27.71 mW at TT, 0.60% VDD (4.23 mV), 0.57% VSS (3.96 mV)
    * - Worst setup slack at SS per mode
-     - whole sign-off of nan-eco-3 (signoff-18)
-     - +38.7 ps func and mbist, +697 ps scan_shift
-   * - Worst hold slack at FF
-     - whole sign-off of nan-eco-3 (signoff-18), and of the base final-6
-       (signoff-17)
-     - +4.3 ps, +4.1 ps
+     - whole sign-off of final-8 (signoff-29)
+     - +38.1 ps func and mbist, +685 ps scan_shift
+   * - Worst hold slack at SS and at FF
+     - whole sign-off of final-8 (signoff-29)
+     - +10.1 ps, +3.7 ps
    * - Port registers from the mean clock arrival at SS
-     - whole sign-off of nan-eco-3 (signoff-18)
-     - 18.0 ps on ``clk``, 0.5 ps on ``hclk``
+     - whole sign-off of final-8 (signoff-29)
+     - 16.8 ps on ``clk``, 0.6 ps on ``hclk``
    * - Cell area, hold buffers
-     - whole sign-off of nan-eco-3 (signoff-18), census-10
-     - 8,681.8 um², 1,233
-   * - Spare cells and ties, their area
-     - final-6, ``make check-spares``
-     - 275 in 17 groups and 34 ties, 29.5 um², 142 used by the ECO
-   * - Cells added, removed, moved and resized by the ECO, nets routed again
-     - signoff-18, frozen
+     - whole sign-off of final-8 (signoff-29), its hold census
+     - 8,759.4 um², 992
+   * - Spare cells and ties
+     - final-8, ``make check-spares`` in signoff-29's own checks
+     - 275 in 17 groups and 34 ties, none used
+   * - Cells added, removed, moved and resized by release 1.2's metal-only
+       ECO, nets routed again
+     - signoff-18, frozen, on nan-eco-3 (not built since the line-carry mend)
      - 0, 0, 0, 0, and 300
    * - Scan chain lengths
-     - scan shift simulation of the final netlists of final-6 and nan-eco-3
-     - 16 chains of 709 or 710 flip-flops, restitched along the clock tree's leaves
+     - scan shift simulation of the final netlist of final-8 (signoff-29)
+     - 16 chains of 705 or 706 flip-flops, restitched along the clock tree's leaves
    * - Least hold and setup margin of the ``hresetn`` release at the
        raw-reset registers, as an AHB input
-     - ``make check-reset-release`` on final-6 and nan-eco-3
-     - +10.3 ps hold at FF, +1,148.7 ps setup at SS
+     - ``make check-reset-release`` on final-8 (signoff-29)
+     - +10.8 ps hold at FF, +1,158.4 ps setup at SS
    * - Attributes per cycle
-     - ``test=workload``
+     - ``test=workload`` (signoff-29)
      - 2.000
    * - Resident latency
-     - ``test=latency``
+     - ``test=latency`` (signoff-29)
      - 14 edges
    * - Two aligned float3 streams, attributes per cycle
-     - ``test=coalesce``
-     - 1.993
+     - ``test=coalesce`` (signoff-29)
+     - 2.000

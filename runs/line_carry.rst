@@ -235,6 +235,57 @@ measured their clock insertion (``doc/integration.rst``, Clock insertion)::
     clock figures: clk at SS on final-8: least 323.2 ps, mean 343.3 ps, greatest 434.7 ps, port skew 25.3 ps
     clock figures: clk at SS on g1200-8: least 337.3 ps, mean 348.4 ps, greatest 397.5 ps, port skew 21.8 ps
 
+Sign-off on the rebuilt layouts
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit e577d15, on the layouts
+rebuilt above (16:29 to 17:27 by the machine's clock), signed off both grades
+again, each followed by its own checks and its equivalence proof, all of
+which passed (runs signoff-29 and signoff-30)::
+
+    SIGNOFF PASS vaf: 30 passed; not applicable: antenna, levels, faults, record
+    equivalence: PASS: build/eco/final.v is equivalent to the RTL (13 s)
+    SIGNOFF PASS vaf_1200: 30 passed; not applicable: antenna, levels, faults, record
+    equivalence: PASS: build/vaf_1200/eco/final.v is equivalent to the RTL (14 s)
+
+Both grades' 17 recorded figures came out equal to signoff-27's and
+signoff-28's, so ``runs/signoff.csv`` did not change, and the committed
+floorplan pictures came out byte for byte the same. The drop maps in
+``runs/`` (``ir_VDD.png``, ``ir_VSS.png``, ``ir_worst.csv``) are now final-8's,
+drawn by the own checks of signoff-29 (4.23 mV on VDD, 3.96 mV on VSS); they
+were release 1.2's ECO layout's before. Figures of these runs not in the
+table above:
+
+.. list-table:: Further figures of signoff-29 and signoff-30
+   :header-rows: 1
+
+   * - Figure
+     - final-8 (signoff-29)
+     - g1200-8 (signoff-30)
+   * - Setup at SS in scan_shift
+     - +685 ps
+     - +584 ps
+   * - Port registers from the mean arrival at SS, ``hclk``
+     - 0.6 ps
+     - 0.6 ps
+   * - ``hresetn`` release, least hold at FF and setup at SS
+     - +10.8 ps, +1,158.4 ps
+     - +5.4 ps, +1,146.6 ps
+   * - Static drop, VDD and VSS
+     - 4.23 mV, 3.96 mV
+     - 4.60 mV, 4.38 mV
+   * - Scan chains
+     - 16 of 705 or 706
+     - 16 of 705 or 706
+
+The bench's coalesce test now runs two aligned float3 streams at 2.000
+attributes per cycle (signoff-29). Run bench-before-2, the bench alone at
+d272f6d (before the mend, without the NaN quieting), gave 1.997 there, besides
+the two failures of bench-before-1::
+
+    coalesce: two aligned streams at 1.997 attributes per cycle, 648 lane bank conflicts
+    coalesce: two aligned streams at 2.000 attributes per cycle, 642 lane bank conflicts
+
 Hold buffers at the clock tree stage
 ------------------------------------
 
@@ -250,9 +301,45 @@ read -34.3 ps (log of the grade's clock tree stage)::
 On final-8 the repair met setup in its first round and mended 23 endpoints
 with 25 buffers. The later stages add 967 hold buffers on final-8 and 828 on
 g1200-8, most of them on the fill stage's D pins (``hold_recovery.rst``).
-How many of the clock tree stage's 948 the routed timing would not have needed
-was not measured (``make hold-census`` with a margin was not run). g1200-8
-holds 1,776 hold buffers against 992 on final-8 (signoff-27, signoff-28, own
-hold census), within the limit of 2,500, and meets its area and power goals. The repair's own
+The own hold census of signoff-30 counts the buffers whose delay the final
+timing does not need, at each margin of hold slack, and sorts them here by
+the stage that added them:
+
+.. list-table:: Hold buffers that the final timing does not need, by stage (census of signoff-29 and signoff-30)
+   :header-rows: 1
+
+   * - Layout, stage
+     - Added
+     - Not needed at 15 ps
+     - at 8 ps
+     - at 5 ps
+   * - final-8, clock tree
+     - 25
+     - 0
+     - 2
+     - 4
+   * - final-8, route and ECO stages
+     - 967
+     - 52
+     - 134
+     - 223
+   * - g1200-8, clock tree
+     - 948
+     - 378
+     - 473
+     - 516
+   * - g1200-8, route and ECO stages
+     - 828
+     - 76
+     - 355
+     - 432
+
+More than half of the grade's clock tree stage buffers are not needed at a
+5 ps margin, so that stage over-repairs on the placement's estimates. At that
+margin the census finds 948 removable hold buffers in all on g1200-8, 516 of
+them from the clock tree stage, which take 70.74 um² and 0.34 mW at TT
+together (final-8: 227). g1200-8
+holds 1,776 hold buffers against 992 on final-8, within the limit of 2,500,
+and meets its area and power goals. The repair's own
 rounds have no switch among the OpenROAD options that the flow uses, and
 moving hold repair ahead of the clock tree stage's setup repair was not tried.

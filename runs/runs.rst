@@ -1038,3 +1038,30 @@ without taps, fill and decap.
      -
      -
      - ``line_carry.rst``
+   * - signoff-29
+     - whole sign-off of final-8 rebuilt at 2d55f18, with ``--record`` at e577d15: SIGNOFF PASS, figures equal to signoff-27's
+     - +38.1
+     - 0
+     - +3.7
+     -
+     -
+     - 8,759.4
+     - ``line_carry.rst``
+   * - signoff-30
+     - whole sign-off of g1200-8 rebuilt at 2d55f18, with ``--record`` at e577d15: SIGNOFF PASS, figures equal to signoff-28's
+     - +9.3
+     - 0
+     - +3.1
+     -
+     -
+     - 9,373.0
+     - ``line_carry.rst``
+   * - bench-before-2
+     - bench alone at d272f6d: coalesce test's two aligned streams at 1.997 attributes per cycle
+     - 
+     - 
+     - 
+     -
+     -
+     - 
+     - ``line_carry.rst``

@@ -20,8 +20,10 @@ line-carry mend, on release 1.2's outline, pins, macros, bumps and power grid
 without a carry register, so an entry on the last line of an 8 KB block no
 longer waits a cycle. `make signoff` at commit e4da346 gave SIGNOFF PASS
 for both grades with the lock compared and every own check passing
-(signoff-27 and signoff-28), and every figure below comes from that run but
-the clock arrival, which `make clock-figures` measured on the same layouts
+(signoff-27 and signoff-28). The same command at e577d15, on both layouts
+rebuilt from committed files on an empty build folder, gave SIGNOFF PASS again
+with every recorded figure equal (signoff-29 and signoff-30), and every figure
+below comes from these runs but the clock arrival, which `make clock-figures` measured on the same layouts
 (clock-figures-9). `make views` wrote and checked both grades' hand-off views
 from them (views-11, `doc/integration.rst`), and CI passed from a clean clone
 of e577d15 (ci-15).
@@ -96,7 +98,7 @@ builds and checks the 1.2 GHz grade under `build/vaf_1200` with its settings
 ## Open
 
 - The grade's clock tree, placement and useful-skew levers were not needed and not tried ([runs/grade_1200.rst](runs/grade_1200.rst)).
-- The clock tree stage's setup repair also mends hold on the placement's estimates in its high-effort rounds: 25 buffers on final-8, 948 on g1200-8, whose total of 1,776 stays within 2,500; how many the routed timing would not need was not measured ([runs/line_carry.rst](runs/line_carry.rst)).
+- The clock tree stage's setup repair also mends hold on the placement's estimates in its high-effort rounds: 25 buffers on final-8, 948 on g1200-8, of which 516 are not needed at a 5 ps hold margin in the final timing; the grade's total of 1,776 stays within 2,500 and its goals are met, and no change to that stage was tried ([runs/line_carry.rst](runs/line_carry.rst)).
 - The 1.2 GHz grade's `hclk` tree came out six levels deep (three on final-8), and why was not looked into ([doc/integration.rst](doc/integration.rst)).
 - The carry-free compare costs about 240 um² at 833 ps against an incrementer ahead of the compare, which was tried once and not taken ([runs/line_carry.rst](runs/line_carry.rst)).
 - Spare buffers and flip-flops are untried, and no ECO has been made on the new layouts' spares ([doc/integration.rst](doc/integration.rst)).
