@@ -232,9 +232,7 @@ edge at the input of the ``BUFx4_ASAP7_75t_R`` driver that the budgets
 assume. The port skew is the spread of the 1,004 ``clk`` and 79 ``hclk`` port
 registers, and the offset is the farthest that one of them lies from the
 mean. Balance your clock pins on the mean, since the port budgets count from
-it. The trees of final-8 hold 832 buffers (816 on ``clk``), and its mean
-``clk`` arrival lies 6.6 ps later at SS than release 1.2's layout's (336.7 ps,
-run clock-figures-5).
+it. The trees of final-8 hold 832 buffers (816 on ``clk``).
 
 .. list-table:: Clock insertion of the 943 ps grade (ps), run clock-figures-9 on final-8
    :header-rows: 1
@@ -304,8 +302,8 @@ insertion from the port as ``min_clock_tree_path`` and
 grade's views, and 359.6, 256.1 and 197.3 ps in the 1.2 GHz grade's (run
 views-11). The 943 ps grade's lie near its register files' greatest arrival
 (434.7 ps at SS in the table's measure) and the grade's near its flip-flops'
-(364.8 ps), as release 1.1's and release 1.2's views differed before; why the
-model writer's choice moves from layout to layout was not looked into.
+(364.8 ps); why the model writer's choice differs between the two layouts was
+not looked into.
 
 
 Power and bumps
@@ -420,8 +418,7 @@ loaded, and from the SPEF that you receive.
        corners: the register nearest both corners' choices lay up to
        1.95 ps off in its early or late arrival on release 1.2's layout, and
        the register chosen with both corners loaded moved release 1.3's 1.2 GHz
-       grade's worst setup path by 0.87 ps. Release 1.2 shipped one file
-       for each mode, written with both corners loaded.
+       grade's worst setup path by 0.87 ps.
    * - IR map
      - ``runs/ir_VDD.png``, ``ir_VSS.png``, ``ir_worst.csv``
      - the sign-off's static drop of each rail against the bump plan, drawn
@@ -509,9 +506,8 @@ Hand-off views
 The written SDC of each corner gives the project's figures in the layout
 timer (run views-11 on final-8 and g1200-8). Plain OpenSTA reads it with the
 netlist and SPEF and gives setup slack up to 4.1 ps apart from the layout
-timer's at SS on final-8 (28.08 ps against 24.02 ps in func and mbist), 0.3 ps
-on release 1.3's layouts and 6.7 ps on final-4; the cause on final-8 was not
-looked into. The abstract's pins carry no antenna
+timer's at SS on final-8 (28.08 ps against 24.02 ps in func and mbist); the
+cause was not looked into. The abstract's pins carry no antenna
 figures, the ``mbist`` mode has no timing model, and the models leave out
 clock uncertainty and the exceptions that name ``-through`` or ``-to`` points.
 No top-level run has read the views, and the block has not been timed flat
@@ -527,38 +523,32 @@ Flow figures on port paths
 
 The ECO stage reads its constraints before
 the routed database has wires, so its port budgets count from a register
-chosen without them; on release 1.0 its final setup figure was 8.8 ps above
-what the same timer gives with the register chosen with the wires. The
-route stage now reads its constraints again on its global routes. The
-sign-off chooses with the wires and is the judge.
+chosen without them, and its setup figures differ from the sign-off's by
+several picoseconds (final-8: +24.0 ps in the flow, +38.1 ps at sign-off;
+g1200-8: +0.2 and +9.3 ps). The route stage reads its constraints again on
+its global routes. The sign-off chooses with the wires and is the judge.
 
 Hold repair
 -----------
 
-Release 1.2's base holds 1,233 hold buffers (release 1.1:
-1,126), most of them on the fill stage's D pins behind ``fill_data``. On the
-first base with spares the route stage's setup repair mended 514 of these
-endpoints itself with 1,634 buffers, which put the power over its goal
-(28.619 mW, signoff-16), so the route stage now repairs hold first
-(``runs/spares.rst``). In release 1.1 about 800 of the buffers sat on these
-pins, and at the sign-off those pins kept 11 to 53 ps of hold at FF (median
-29 ps) where the route stage repaired to 7 ps, so the route stage sees these
-port paths well below the sign-off. The route stage's estimate was not
-changed in release 1.2.
-The cause (run hold-path-1): the global routes overestimate the clock
+final-8 holds 992 hold buffers and g1200-8 1,776, most of them on the fill
+stage's D pins behind ``fill_data`` (own hold census of signoff-29 and
+signoff-30). The route stage repairs hold on the global routes before setup,
+to 7 ps on the 943 ps grade and 8 ps on the 1.2 GHz grade, and the ECO stage
+to 4 and 5 ps on extracted wires. The global routes overestimate the clock
 wires' delay, more on the fill stage's deep gated branch than at the port
-budgets' reference register, so these paths read about 8 ps worse there
-than on extracted wires, and the sign-off's own reference register adds
-about 6 ps more. A closer clock-wire estimate at the route stage was not
-tried. Chains are reordered within themselves only, and
-1,577 links still join two leaves. The margins rest on two layouts
-(release 1.0's and hold-E's); final-5, measured after the release
-(correlation-3), lies within them, and on final-6 (correlation-4) the
-extracted wires' optimism near the worst reached 4.6 ps at FF, 0.6 ps over
-the ECO stage's 4 ps margin, at an endpoint with 14.5 ps to spare. The
-margin was not changed. One endpoint of hold-E fell 16 ps from
-its global-route figure once routed; the ECO's 4 ps repair mends such
-endpoints. ``runs/hold_recovery.rst`` lists what was not done.
+budgets' reference register, so these paths read about 8 ps worse there than
+on extracted wires (run hold-path-1), and the sign-off's own reference
+register adds about 6 ps more; a closer clock-wire estimate was not tried.
+At a 5 ps margin the final timing does not need 227 of final-8's hold
+buffers and 948 of g1200-8's. 516 of the latter come from the grade's clock
+tree stage, whose setup repair also mends hold on the placement's estimates
+(``runs/line_carry.rst``), and two of them lie on the grade's worst setup
+path, from ``fill_data[98]``, whose endpoint keeps 41.2 ps of hold. The margins rest on
+few layouts: the extracted wires' optimism near the worst reached 4.6 ps at
+FF on one of them (correlation-4), 0.6 ps over the 943 ps grade's ECO margin,
+at an endpoint with 14.5 ps to spare. Chains are reordered within themselves
+only. ``runs/hold_recovery.rst`` lists what was not done.
 
 Dont-use list
 -------------
@@ -566,10 +556,10 @@ Dont-use list
 Each bar carries its reason in ``flow/dont_use.tcl``. Two
 rest on a single run rather than on the cells: the x1p5 sizes (freed in
 hold-D, whose clock tree came out 300 buffers larger), and the 36 weak
-sizes without an x1 twin, which stay barred as synthesis bars them. Runs
-whose placement differed from release 1.0's built trees of 1,116 to 1,130
-buffers against 816, and the cause was not found. Release 1.2's base, whose
-spares moved cells by up to 1 um, built 790.
+sizes without an x1 twin, which stay barred as synthesis bars them. With the
+same settings, ``clk`` trees have come out between 790 and 1,130 buffers as
+the placement changed (final-8: 816, g1200-8: 1,053), and the cause was not
+found.
 
 Run time
 --------

@@ -1277,10 +1277,6 @@ the record of the line-carry mend in ``runs/``.
    * - Spare cells and ties
      - final-8, ``make check-spares`` in signoff-29's own checks
      - 275 in 17 groups and 34 ties, none used
-   * - Cells added, removed, moved and resized by release 1.2's metal-only
-       ECO, nets routed again
-     - signoff-18, frozen, on nan-eco-3 (not built since the line-carry mend)
-     - 0, 0, 0, 0, and 300
    * - Scan chain lengths
      - scan shift simulation of the final netlist of final-8 (signoff-29)
      - 16 chains of 705 or 706 flip-flops, restitched along the clock tree's leaves
