@@ -340,6 +340,40 @@ margin the census finds 948 removable hold buffers in all on g1200-8, 516 of
 them from the clock tree stage, which take 70.74 um² and 0.34 mW at TT
 together (final-8: 227). g1200-8
 holds 1,776 hold buffers against 992 on final-8, within the limit of 2,500,
-and meets its area and power goals. The repair's own
+and meets its area and power goals.
+
+Two trials at the clock tree stage, each on a disposable copy of e577d15 with
+its own build folder, looked for a way to keep that stage's setup repair from
+mending hold:
+
+- cts-hold-1: the grade's setup repair at that stage given a hold margin of
+  -60 ps (OpenROAD's ``-hold_margin``). The log came out as before, 62, 11
+  and 875 hold buffers, so the margin does not reach the hold mending inside
+  the setup repair.
+- cts-hold-2: every hold buffer that the setup repair put in taken out again
+  with ``remove_buffers`` right after it, in both grades, so that hold is
+  repaired on the global routes alone, as the stage intends. The grade's
+  route stage then added 1,262 and its ECO stage one, 1,263 in all against
+  1,776, and the 943 ps grade's route and ECO stages added 970 in all,
+  against 25 and 967 before. The grade's sign-off slack (``signoff run --only
+  slack,electrical,size``) and the flow figures::
+
+      cts: 948 hold buffers of the setup repair taken out
+      eco: final setup WNS 0.7 ps, TNS 0.0 ps, hold WNS 5.7 ps, TNS 0.0 ps      (g1200-8: 0.2 and 6.0)
+      eco: final setup WNS 20.3 ps, TNS 0.0 ps, hold WNS 4.5 ps, TNS 0.0 ps     (final-8: 24.0 and 4.3)
+      figures: setup_slack_ns=0.010589 hold_slack_ns=0.00167                  (g1200-8: 0.009322 and 0.003116)
+
+  The grade's worst setup path still ran from ``fill_data`` into
+  ``beat_word`` (+10.6 ps against +9.3 ps), now through the route stage's
+  hold buffers, and its least hold fell to +1.7 ps, at ``scan_in[9]`` into a
+  scan input of the output stage in scan shift at FF.
+
+cts-hold-2 saves 513 of the grade's hold buffers (about 39 um² at the census's
+mean area of a hold buffer, not measured) and 1.3 ps of setup, and costs
+1.4 ps of the least hold slack, which the integration notes already name as
+the block's thinnest margin at a top. It costs the 943 ps grade 3.7 ps of
+flow setup for 22 buffers. Both grades meet every limit and goal as they
+stand, so neither change was taken, and the layouts stay final-8 and
+g1200-8. The repair's own
 rounds have no switch among the OpenROAD options that the flow uses, and
 moving hold repair ahead of the clock tree stage's setup repair was not tried.

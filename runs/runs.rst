@@ -1065,3 +1065,21 @@ without taps, fill and decap.
      -
      - 
      - ``line_carry.rst``
+   * - cts-hold-1
+     - trial: the grade's clock tree stage setup repair with a -60 ps hold margin: no change (948 hold buffers)
+     - 
+     - 
+     - 
+     -
+     -
+     - 
+     - ``line_carry.rst``
+   * - cts-hold-2
+     - trial: the setup repair's hold buffers taken out at the clock tree stage in both grades; grade 1,263 hold buffers, sign-off slack only; not taken
+     - +10.6 (grade)
+     - 0
+     - +1.7 (grade)
+     -
+     -
+     - 
+     - ``line_carry.rst``

@@ -98,7 +98,7 @@ builds and checks the 1.2 GHz grade under `build/vaf_1200` with its settings
 ## Open
 
 - The grade's clock tree, placement and useful-skew levers were not needed and not tried ([runs/grade_1200.rst](runs/grade_1200.rst)).
-- The clock tree stage's setup repair also mends hold on the placement's estimates in its high-effort rounds: 25 buffers on final-8, 948 on g1200-8, of which 516 are not needed at a 5 ps hold margin in the final timing; the grade's total of 1,776 stays within 2,500 and its goals are met, and no change to that stage was tried ([runs/line_carry.rst](runs/line_carry.rst)).
+- The clock tree stage's setup repair also mends hold on the placement's estimates in its high-effort rounds: 25 buffers on final-8, 948 on g1200-8, of which 516 are not needed at a 5 ps hold margin in the final timing; the grade's total of 1,776 stays within 2,500 and its goals are met. Taking them out at that stage (trial cts-hold-2) left 1,263 and 1.3 ps more setup but 1.4 ps less hold on the grade, and was not taken ([runs/line_carry.rst](runs/line_carry.rst)).
 - The 1.2 GHz grade's `hclk` tree came out six levels deep (three on final-8), and why was not looked into ([doc/integration.rst](doc/integration.rst)).
 - The carry-free compare costs about 240 um² at 833 ps against an incrementer ahead of the compare, which was tried once and not taken ([runs/line_carry.rst](runs/line_carry.rst)).
 - Spare buffers and flip-flops are untried, and no ECO has been made on the new layouts' spares ([doc/integration.rst](doc/integration.rst)).
