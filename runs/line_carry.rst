@@ -222,7 +222,9 @@ placement that point lay 21.9 um from group 0, above the least gap of
 Commit e577d15 puts group 2 on the placed spare of group 0 instead, wherever
 the placer put it, and the test fails the damaged design on final-8's
 placement (9 of 9 tests pass). Run ci-15, ``.ci/run`` from a clean clone of
-e577d15 with an empty build folder, then passed in 10.9 minutes::
+e577d15 with an empty build folder, then passed in 10.9 minutes, and run
+ci-16 from a clean clone of 4500d41, after the records below, in 8.8
+minutes::
 
     ci: every step passed
 

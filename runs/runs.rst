@@ -1083,3 +1083,12 @@ without taps, fill and decap.
      -
      - 
      - ``line_carry.rst``
+   * - ci-16
+     - ``.ci/run`` from a clean clone of 4500d41: passed in 8.8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``line_carry.rst``

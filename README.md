@@ -25,8 +25,8 @@ rebuilt from committed files on an empty build folder, gave SIGNOFF PASS again
 with every recorded figure equal (signoff-29 and signoff-30), and every figure
 below comes from these runs but the clock arrival, which `make clock-figures` measured on the same layouts
 (clock-figures-9). `make views` wrote and checked both grades' hand-off views
-from them (views-11, `doc/integration.rst`), and CI passed from a clean clone
-of e577d15 (ci-15).
+from them (views-11, `doc/integration.rst`), and CI passed from clean clones
+of e577d15 (ci-15, 10.9 minutes) and 4500d41 (ci-16, 8.8 minutes).
 In release 1.3 and earlier the 943 ps grade was release 1.2's metal-only ECO
 on the base layout final-6. Its scripts, patch and configuration
 (`flow/nan_eco.tcl`, `eco/cone.py`, `signoff/vaf_eco.toml`) stay in the tree
